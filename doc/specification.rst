@@ -1,0 +1,287 @@
+==========================
+camaqua-irr specification
+==========================
+
+camaqua-irr removes specular interreflections from the output of a laser-line profiler. It sits between the imager's
+peak detector and the profile formatter. Every core cycle it can take one sensor column carrying up to three candidate
+peaks, score each candidate, and advance a four-state Viterbi trellis (candidate 0, 1 or 2, or no return) by one
+column. At the end of each 1,024-column profile a traceback walks the survivor pointers backwards and sends one point
+per column, so the formatter receives the most plausible laser line with secondary reflections from shiny surfaces
+removed. Configuration and counters sit behind an AXI4-Lite register file on a slower control clock.
+
+This document is the reference for the RTL, the reference model (``model/``) and the testbench. The ports and
+registers are given in the Interface document. Where this document and the plan differ, this document holds.
+
+Data flow
+=========
+
+A column passes through these units, all on ``clk``:
+
+================================ ==================================================================================
+Unit                             Job
+================================ ==================================================================================
+``irr_ingress``                  skid buffer, column count, framing check, profile start and end, input interlock
+``irr_window``                   2R+1 columns around the scored column, padded with empty columns at the edges
+``irr_history``                  reads the latest completed profile in column order and keeps rows c-R to c+R
+``irr_band_scorer``              distance of each candidate from the calibrated laser-plane band
+``irr_neighbor_scorer``          all-pairs compare with every valid candidate in columns c-R to c+R
+``irr_mirror_predictor``         penalty for candidates where a secondary reflection would land
+``irr_branch_metric``            weighted node costs and the 16 transition costs, folded into 16 branch costs
+``irr_trellis``                  add-compare-select of four states, survivor pointers, final state
+``irr_survivor_store``           writes the seven single-buffered SRAMs in alternating address order
+``irr_traceback``                reads survivors and rows backwards, writes history, feeds the output
+``irr_egress``                   16-point output FIFO
+``irr_registers``                AXI4-Lite slave, register file, applied bank and counters on ``ctrl_clk``
+================================ ==================================================================================
+
+R is the parameter ``NEIGHBOR_RADIUS`` (1 to 3). The design is built with the value given in ``design.json``.
+
+Numbers and notation
+====================
+
+A row is unsigned 10.6 fixed point (1/64 pixel). The value 0xFFFF is reserved and means no return. Intensity is a
+10-bit unsigned value and width a 6-bit unsigned value. ``sat8(x)`` is ``min(x, 255)`` for ``x >= 0``. ``>>`` on an
+unsigned value is a logical shift, ``>>>`` on a signed value an arithmetic shift (rounding toward minus infinity).
+All arithmetic below is exact integer arithmetic unless a width is stated.
+
+Candidate k of column c (k = 0, 1, 2) has row ``r[k]``, intensity ``i[k]``, width ``w[k]``. It is valid when its valid
+bit in the beat is set and its row is not 0xFFFF. An empty column has no valid candidate.
+
+Scoring
+=======
+
+Every valid candidate gets six terms, each 0 to 255. The configuration values (B0, B1, B2, H, the weights, the mirror
+gain and tolerance, the no-return cost and the gap cost) are the core's shadow copy for the profile (see Configuration
+below). History rows ``h(j)`` come from the latest completed profile (see History). ``hist_on`` is true when the
+profile is scored with history.
+
+Band term
+---------
+
+The band center at column c, in 1/64 pixel, is::
+
+    center(c) = B0 + ((B1 * c) >>> 8) + ((B2 * c * c) >>> 18)
+
+with B0 unsigned 16-bit and B1, B2 signed 16-bit. Then ``d = |r - center(c)|``, ``excess = max(0, d - H)`` and
+``T_band = sat8(excess >> 4)``.
+
+Neighbor term
+-------------
+
+For each column j with ``c - R <= j <= c + R`` and ``j != c``, ``e(j) = sat8(min_m |r - r_j[m]| >> 4)`` over the valid
+candidates m of column j, and ``e(j) = 255`` when column j has no valid candidate or lies outside 0 to 1023.
+``T_nbr = sat8((sum of e(j)) >> 2)``.
+
+Temporal term
+-------------
+
+``T_temp = sat8(|r - h(c)| >> 4)`` when ``hist_on`` and ``h(c) != 0xFFFF``, else 0.
+
+Mirror term
+-----------
+
+The local slope is ``slope = h(c+1) - h(c-1)`` (signed). It exists when ``hist_on``, ``1 <= c <= 1022`` and neither
+row is 0xFFFF. Candidate m is brighter than candidate k when ``i[m] > i[k]``, or ``i[m] == i[k]`` and ``m < k``. For
+each valid brighter candidate m the predicted reflection row is::
+
+    p = r[m] + ((G * slope) >>> 6)
+
+with the mirror gain G signed 8-bit. ``T_mirror = 255`` for candidate k when the slope exists and some valid brighter m
+gives ``|r[k] - p| <= TOL`` (TOL unsigned 16-bit), else 0.
+
+Intensity and width terms
+-------------------------
+
+``T_int = (1023 - i) >> 2`` and ``T_width = w << 2``.
+
+Node cost
+---------
+
+With the 4-bit weights W_band, W_nbr, W_temp, W_mirror, W_int and W_width::
+
+    node[k] = W_band*T_band + W_nbr*T_nbr + W_temp*T_temp + W_mirror*T_mirror + W_int*T_int + W_width*T_width
+
+which is at most 22,950. An invalid candidate has ``node[k] = 65535``. The no-return state has ``node[3] = NR_COST``
+(15 bits).
+
+Transition cost
+---------------
+
+``trans[p][s]`` is the cost of going from state p in column c-1 to state s in column c:
+
+* both candidates (p, s < 3): ``W_jump * sat8(|r_c[s] - r_(c-1)[p]| >> 4)``, using the rows as received, valid or not;
+* exactly one of p and s is 3: the gap cost (8 bits);
+* both are 3: 0.
+
+Trellis
+=======
+
+Path metrics are 19 bits wide and wrap modulo 2^19. Metric a is less than metric b when bit 18 of ``(a - b) mod
+2^19`` is set. The spread between the four metrics is at most the largest branch cost (65,535 + 3,825), well under
+2^18, so the compare is exact.
+
+At column 0, ``pm[s] = node[s]`` and every survivor pointer is 0. At column c > 0, for each state s::
+
+    cost[p] = pm[p] + trans[p][s] + node[s]   (mod 2^19)
+    pm'[s]  = the least cost[p]; on equal metrics the lowest p wins
+    sp[s]   = that p
+
+The survivor word of column c is ``{sp[3], sp[2], sp[1], sp[0]}``, two bits each, sp[0] in the low bits. After column
+1023 the final state is the state with the least metric, the lowest index winning a tie.
+
+An invalid candidate never lies on the chosen path, because replacing it by the no-return state in the same column
+saves at least 65,535 - 32,767 - 2 x 255.
+
+Traceback and output
+====================
+
+The state of column 1023 is the final state. The state of column c-1 is ``sp_c[state(c)]``. Points leave in
+descending column order, one for each column, so every profile gives exactly 1,024 points.
+
+=========== ======= ==========================================================================
+Bits        Field   Value
+=========== ======= ==========================================================================
+[15:0]      row     the chosen candidate's row, or 0xFFFF for state 3
+[25:16]     column  c
+[27:26]     state   candidate index, or 3 for no return
+[28]        first   1 for column 1023, the first point of a profile
+[29]        last    1 for column 0, the last point of a profile
+[31:30]     seq     profile sequence number modulo 4, counted from 0 after a core reset
+=========== ======= ==========================================================================
+
+Every profile that the core starts after a reset is numbered, including a profile that a framing error completed
+with empty columns.
+
+History
+=======
+
+Traceback writes the row field of each point into one of the two history SRAMs, and that profile then serves as the
+latest completed profile for scoring. Profiles are numbered n = 0, 1, 2 and so on after a core reset. Profile n is
+scored against the output of profile n-2, which traceback wrote into buffer ``n mod 2``. Traceback of profile n writes
+buffer ``n mod 2`` while profile n+1 is scored against buffer ``(n+1) mod 2``.
+
+``hist_on`` is true for profile n when buffer ``n mod 2`` holds a complete traceback written after the last core
+reset and after the last history clear. So the first two profiles after a core reset are scored without history. A
+history clear is taken by the core at the start of a profile n. From then on neither buffer counts as written until a
+traceback that started after the clear completes it, so profiles n and n+1 are scored without history and profile n+2
+uses profile n's output.
+
+The history word at address w holds column 2w in bits [15:0] and column 2w+1 in bits [31:16].
+
+Input stream and framing
+========================
+
+A beat packs candidate k into bits [32k+31:32k] as row [15:0], intensity [25:16] and width [31:26]. Bits [105:96]
+carry the column index, [106] the start marker, [107] the end marker and [110:108] the candidate valid bits (bit 108
+for candidate 0). Bit [111] is reserved and ignored.
+
+The core counts columns itself and processes exactly 1,024 per profile. Its input is in one of three states.
+
+Searching
+  After a core reset, after a framing error has been completed, and whenever a profile boundary is reached while the
+  block is disabled. Beats are discarded (accepted and dropped) until one carries the start marker and column 0,
+  which is taken as column 0 of a new profile. No framing error is raised while searching.
+
+Running at column n
+  The next beat must carry column index n, the start marker exactly when n = 0 and the end marker exactly when
+  n = 1023. A matching beat is taken as column n. After column 1023 the count returns to 0 and the core stays
+  running, so the next profile must follow with its start beat.
+
+Filling
+  A mismatching beat at column n raises a framing error. If n = 0, the beat is discarded and the core goes to
+  searching. If n > 0, the core completes the profile with empty columns n to 1023 and then goes to searching. A
+  mismatching beat that carries the start marker and column 0 is not discarded. It is held (``cand_ready`` low) and
+  becomes column 0 once the fill has ended. Any other mismatching beat is discarded. While filling, ``cand_ready``
+  is low.
+
+A framing error sets the framing bit of the interrupt status and adds one to the framing error counter.
+
+Profile start and the block enable
+==================================
+
+A profile starts when the core takes its column 0. At that moment the core loads its shadow configuration from the
+applied bank in the control domain, and takes a pending history clear. The shadow copy is used for every column of
+that profile, so a configuration never changes inside a profile.
+
+At a profile boundary (running at column 0, or searching) the core reads the enable bit. While it is 0 the core
+holds ``cand_ready`` low and goes to searching. Clearing the enable in mid-profile therefore lets the current profile
+finish, and the block then takes no further column. Setting it while disabled lets the core search for the next start
+beat.
+
+Memories and interlocks
+=======================
+
+Six 1024x8 SRAMs hold the low and high byte of each candidate's row and a seventh holds the survivor words. All seven
+are single-buffered. Profile n writes column c at address ``c`` when n is even and at ``1023 - c`` when n is odd.
+Traceback of profile n reads its columns from 1023 down to 0, which is the address order in which profile n+1 writes.
+The two 512x32 history SRAMs are used on port 0 only, each either written or read in a given profile.
+
+The following rules keep every read ahead of the write that replaces it. They are what the interlock in
+``irr_ingress`` enforces.
+
+* No address of a macro is read and written in the same cycle.
+* Column j of profile n+1 is taken only when traceback of profile n holds the data of column 1023-j (its j-th read)
+  in its own registers. A read is issued only when traceback has room for its data, and a read in flight is never
+  dropped. The count that ingress compares advances when the data is captured, not when the address is issued.
+* Column 0 of profile n+1 is taken only when the trellis has decided column 1023 of profile n and traceback of profile
+  n-1 has written its last point.
+* Traceback takes the final state and the survivor word of column 1023 from the trellis registers, because the
+  survivor SRAM is still being written at that address.
+
+A stalled output therefore stalls the input but never corrupts it. With 24 idle cycles between profiles and the
+output always ready, traceback leads the input by about 14 columns, and with the 16-point output FIFO a burst of
+about 30 cycles of ``point_ready`` low in a profile costs the input nothing.
+
+The Liberty view gives read data 0.36 to 0.53 ns after the falling edge. The kit's Verilog model gives it 3 ns after
+the falling edge and makes it unknown 1 ns after the next rising edge. Each wrapper therefore captures read data at
+the next rising edge into a register inside the wrapper, placed at the macro's pins, and a stalled consumer holds the
+captured value.
+
+Performance
+===========
+
+Throughput is one column per cycle. With 24 idle cycles between profiles and the output always ready, a profile takes
+exactly 1,048 cycles from its first column to the next profile's first column, whatever R is. The first point of a
+profile leaves at most 19 cycles after its last column was taken (about 12 + R). The workload run of the testbench
+prints both as ``FIGURE profile_cycles`` and ``FIGURE first_point_cycles``.
+
+Clocks, resets and modes
+========================
+
+``ctrl_clk`` is ``clk`` divided by 2, generated outside the block, with its rising edges on every other rising edge of
+``clk``. Paths between the two domains are ordinary synchronous paths.
+
+Each reset port feeds a synchronizer that asserts at once and releases on the second edge of its clock. The
+synchronizer output is resampled by two further flops without an asynchronous clear, and those drive every
+synchronous reset of the domain, so all registers of a domain leave reset on one edge. Only the port handshake flops
+use the asynchronous synchronizer output, so a port goes quiet as soon as its reset asserts. A second synchronizer
+brings the core reset into the control domain. With ``test_mode`` = 1 the synchronizers are bypassed.
+
+Core reset
+  ``rst_n`` empties the pipeline, the trellis, the traceback, the output FIFO and the interlocks, clears both history
+  buffers' written state and the profile count, and puts the input into searching. ``cand_ready`` and ``point_valid``
+  are low from the assertion of ``rst_n`` until at least the second ``clk`` edge after its release. The control
+  domain keeps running. AWREADY, WREADY and ARREADY are low while the core is in reset, but a write or read already
+  accepted still completes, and BVALID and RVALID stay asserted until their handshake.
+
+Control reset
+  ``ctrl_rst_n`` returns every register, the applied bank and the counters to their defaults (the block is disabled
+  by default), holds every AXI output and ``irq`` low, and leaves the core running. The core finishes the profile it
+  is in with its shadow copy and then, being disabled, takes no further column.
+
+Minimum length
+  Each reset must be held low for at least 8 ``clk`` cycles (4 ``ctrl_clk`` cycles). That covers the synchronizers,
+  the resampling flops and the crossing of the core reset into the control domain.
+
+Both modes use the same logic.
+
+========= ======================== ================= =========== ==========
+Mode      Clocks                   ``test_mode``     ``scan_en`` Use
+========= ======================== ================= =========== ==========
+func      12.0 ns and 24.0 ns      0                 0           normal use
+shift     both 40.0 ns, in phase   1                 1           scan shift
+========= ======================== ================= =========== ==========
+
+All flops are scan flops, in eight chains inserted after synthesis: seven in the core domain and one in the control
+domain. No chain crosses a domain or ends on a synchronizer's first stage. The clock gates are
+``sky130_fd_sc_hd__sdlclkp`` behind ``irr_clock_gate`` and are enabled by ``scan_en`` during shift.

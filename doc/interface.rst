@@ -91,7 +91,8 @@ Bits not listed read as 0 and ignore writes.
   reads 0. [8] profile interrupt enable. [9] framing interrupt enable.
 
 ``STATUS``
-  [0] core in reset. [1] history clear pending (requested and not yet taken by the core).
+  [0] reads 0. [1] history clear pending (requested and not yet taken by the core). A control reset clears the
+  request. A core reset leaves it pending, and the core takes it at its first profile start after the reset.
 
 ``INT_STATUS``
   [0] profile done, set when the last point (column 0) of a profile is sent. [1] framing error. Writing 1 clears a
@@ -122,8 +123,9 @@ Each counter is 32 bits and wraps. The core reports its events to the control do
 period (0, 1 or 2 for the per-cycle events), so every event is counted exactly once. ``CNT_PROFILES`` and
 ``INT_STATUS[0]`` count a profile when its last point is sent. ``CNT_NORETURN`` counts sent points whose state is 3.
 ``CNT_STALL`` counts core cycles, outside core reset, in which ``cand_valid`` is high and ``cand_ready`` low.
-Events are counted a few ``ctrl_clk`` cycles after they happen at the ports, and events during a control reset are
-lost.
+An event is counted, and ``INT_STATUS`` and ``STATUS`` reflect it, within 8 ``ctrl_clk`` cycles of the edge at
+which it happens at the port (the last point's handshake, the framing beat, or the profile start that takes a history
+clear). Events during a control reset are lost.
 
 A write to a counter stores the written bytes, and the events counted on that edge are added to the written value.
 A read returns the value just before the edge that completes the AR handshake, so a read of a changing counter gives

@@ -34,7 +34,7 @@ Unit                             Job
 ``irr_registers``                AXI4-Lite slave, register file, applied bank and counters on ``ctrl_clk``
 ================================ ==================================================================================
 
-R is the parameter ``NEIGHBOR_RADIUS`` (1 to 3). The design is built with the value given in ``design.json``.
+R is the parameter ``NEIGHBOR_RADIUS`` (1 to 3). The design is built with the default of the top module, which is 2.
 
 Numbers and notation
 ====================
@@ -177,10 +177,12 @@ for candidate 0). Bit [111] is reserved and ignored.
 
 The core counts columns itself and processes exactly 1,024 per profile. Its input is in one of three states.
 
+A start beat carries the start marker, column index 0 and no end marker.
+
 Searching
   After a core reset, after a framing error has been completed, and whenever a profile boundary is reached while the
-  block is disabled. Beats are discarded (accepted and dropped) until one carries the start marker and column 0,
-  which is taken as column 0 of a new profile. No framing error is raised while searching.
+  block is disabled. Beats are discarded (accepted and dropped) until a start beat arrives, which is taken as column 0
+  of a new profile. No framing error is raised while searching.
 
 Running at column n
   The next beat must carry column index n, the start marker exactly when n = 0 and the end marker exactly when

@@ -76,7 +76,7 @@ module irr_ingress (
     assign beat_index = beat[105:96];
     assign beat_start = beat[106];
     assign beat_end = beat[107];
-    assign beat_is_start = beat_start & (beat_index == 10'd0);
+    assign beat_is_start = beat_start & (beat_index == 10'd0) & !beat_end;
     assign beat_matches = (beat_index == column) & (beat_start == column_is_first) & (beat_end == column_is_last);
 
     // interlock with the previous profile's traceback

@@ -201,13 +201,6 @@ module irr_registers (
         end
     end
 
-    // core reset as seen here, resampled for STATUS[0]
-    logic core_in_reset;
-
-    always_ff @(posedge ctrl_clk) begin
-        core_in_reset <= !core_reset_async_n;
-    end
-
     // interrupt status and irq
     logic [1:0] int_status;
     logic [1:0] int_event;
@@ -368,7 +361,7 @@ module irr_registers (
         case (s_axi_araddr)
             ID_WORD: read_value = ID_VALUE;
             CTRL_WORD: read_value = {22'd0, framing_irq_enable, profile_irq_enable, 7'd0, enable};
-            STATUS_WORD: read_value = {30'd0, history_clear_pending, core_in_reset};
+            STATUS_WORD: read_value = {30'd0, history_clear_pending, 1'b0};
             INT_STATUS_WORD: read_value = {30'd0, int_status};
             BAND_B0_WORD: read_value = staging_word[0];
             BAND_B1_WORD: read_value = staging_word[1];

@@ -1,0 +1,101 @@
+# camaqua-irr build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+PYTHON ?= python3
+DESIGN_JSON ?= design.json
+
+BUILD = build/flow
+RESULTS = $(BUILD)/results/sky130hd/camaqua_irr/base
+STAMPS = $(BUILD)/stamps
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+	DESIGN_JSON=$(abspath $(DESIGN_JSON)) NUM_CORES=$(NUM_CORES)
+export TMPDIR = /tmp
+export TERM ?= dumb
+RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+.PHONY: all synth floorplan global-place place ci-flow check-floorplan check-placement check-floorplan-bad FORCE
+all: place
+
+# A stage runs again when the content of its inputs changes. Its stamp holds their digest and is
+# rewritten only when that differs, so make's time order follows content.
+define digest
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# macro views
+$(STAMPS)/macros.inputs: FORCE
+	$(call digest,flow/macro_views.py)
+
+$(BUILD)/macros/views.done: $(STAMPS)/macros.inputs
+	$(PYTHON) flow/macro_views.py --out $(BUILD)/macros
+	touch $@
+
+# synthesis
+$(STAMPS)/synth.inputs: $(BUILD)/macros/views.done FORCE
+	$(call digest,$(DESIGN_JSON) $(RTL) flow/config.mk $(BUILD)/macros/*.lib)
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.inputs
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+synth: $(RESULTS)/1_synth.odb
+
+# floorplan
+FLOORPLAN_INPUTS = flow/config.mk flow/flow.sdc constraints/func.sdc flow/floorplan.tcl flow/macros.tcl \
+	flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/fastroute.tcl $(BUILD)/macros/*.lef
+
+$(STAMPS)/floorplan.inputs: $(RESULTS)/1_synth.odb FORCE
+	$(call digest,$(FLOORPLAN_INPUTS) $(RESULTS)/1_2_yosys.v)
+
+# The SDC is taken afresh here, since synthesis does not read it.
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.inputs
+	cp flow/flow.sdc $(RESULTS)/1_synth.sdc
+	$(ORFS) do-floorplan
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# placement
+$(STAMPS)/global_place.inputs: $(RESULTS)/2_floorplan.odb FORCE
+	$(call digest,flow/config.mk flow/pins.tcl flow/macros.tcl flow/connect.tcl $(RESULTS)/2_floorplan.odb)
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.inputs
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+global-place: $(RESULTS)/3_3_place_gp.odb
+
+$(STAMPS)/place.inputs: $(RESULTS)/3_3_place_gp.odb FORCE
+	$(call digest,flow/config.mk flow/padding.tcl flow/connect.tcl $(RESULTS)/3_3_place_gp.odb)
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.inputs
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+place: $(RESULTS)/3_place.odb
+
+# checks
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --work $(BUILD) \
+	--synth $(RESULTS)/1_synth.odb
+
+check-floorplan: $(RESULTS)/3_3_place_gp.odb
+	$(CHECK_FLOORPLAN) --odb $(RESULTS)/3_3_place_gp.odb
+
+check-placement: $(RESULTS)/3_place.odb
+	$(CHECK_FLOORPLAN) --legal --odb $(RESULTS)/3_place.odb
+
+ci-flow: check-floorplan check-floorplan-bad
+
+# The check must catch each fault that the case plants in a copy of the placed database.
+CASES = $(BUILD)/cases
+
+check-floorplan-bad: $(RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(CASES)
+	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb DAMAGED_ODB=$(CASES)/floorplan_faults.odb \
+		openroad -no_init -no_splash -exit tests/cases/floorplan_faults.tcl > $(CASES)/floorplan_faults_build.log
+	if $(CHECK_FLOORPLAN) --odb $(CASES)/floorplan_faults.odb > $(CASES)/floorplan_faults.log 2>&1; then \
+		echo "floorplan check passed a damaged database"; exit 1; fi
+	@while read -r expected; do \
+		grep -qF -- "$$expected" $(CASES)/floorplan_faults.log || { echo "not caught: $$expected"; exit 1; }; \
+	done < tests/cases/floorplan_faults.expected
+	@echo "floorplan check caught every planted fault"

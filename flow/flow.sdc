@@ -1,0 +1,10 @@
+# Flow constraints: the functional mode with the test inputs left free
+
+source constraints/func.sdc
+
+# The flow times test paths along with the functional ones, so that the scan enable and the reset
+# bypass are buffered and shift paths get hold repair. Sign-off holds both inputs by case analysis
+# in each mode.
+unset_case_analysis [get_ports {test_mode scan_en}]
+set_input_delay {*}$core -max 3.6 [get_ports {test_mode scan_en}]
+set_input_delay {*}$core -min 0.0 [get_ports {test_mode scan_en}]

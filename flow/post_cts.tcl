@@ -1,0 +1,12 @@
+# Repair against the built tree
+
+# The port budgets count from the mean clock arrival at the registers, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# Buffers from the repair get their supply pins.
+global_connect

@@ -26,7 +26,25 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ctrl_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "camaqua_irr_tb",
+    "files": ["tb/camaqua_irr_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=vectors +case=gaps",
+      "+test=vectors +case=framing",
+      "+test=vectors +case=config",
+      "+test=vectors +case=core_reset",
+      "+test=stalls",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+23",
+      "+test=axi"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/irr_model.py",
   "macros": ["sky130_sram_1kbyte_1rw1r_8x1024_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],

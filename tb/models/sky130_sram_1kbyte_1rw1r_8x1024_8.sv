@@ -1,0 +1,90 @@
+// Behavioural model of the 1024x8 dual-port SRAM macro for simulation
+module sky130_sram_1kbyte_1rw1r_8x1024_8 (
+`ifdef USE_POWER_PINS
+  inout vccd1,
+  inout vssd1,
+`endif
+  input  logic       clk0,
+  input  logic       csb0,
+  input  logic       web0,
+  input  logic [0:0] wmask0,
+  input  logic [9:0] addr0,
+  input  logic [7:0] din0,
+  output logic [7:0] dout0,
+  input  logic       clk1,
+  input  logic       csb1,
+  input  logic [9:0] addr1,
+  output logic [7:0] dout1
+);
+
+  logic [7:0] memory [0:1023];
+
+  // The read ports hold no value between the edges. We drive changing garbage there
+  // instead of X, so that a two-state simulator also shows a read captured at the wrong time.
+  logic [31:0] noise = 32'h2545f491;
+
+  function automatic logic [7:0] next_noise();
+    noise = noise ^ (noise << 13);
+    noise = noise ^ (noise >> 17);
+    noise = noise ^ (noise << 5);
+    if (noise == 32'h0)
+      noise = 32'h2545f491;
+    return noise[7:0];
+  endfunction
+
+  // input registers
+  logic       select0;
+  logic       write0;
+  logic [0:0] mask0;
+  logic [9:0] address0;
+  logic [7:0] data0;
+  time        sampled0 = 0;
+  logic       select1;
+  logic [9:0] address1;
+  time        sampled1 = 1;
+  int         edges = 0;
+
+  always @(posedge clk0) begin
+    select0 = !csb0;
+    write0 = !web0;
+    mask0 = wmask0;
+    address0 = addr0;
+    data0 = din0;
+    sampled0 = $time;
+    if (edges < 64)
+      edges = edges + 1;
+    dout0 <= #1 next_noise();
+  end
+
+  always @(posedge clk1) begin
+    select1 = !csb1;
+    address1 = addr1;
+    sampled1 = $time;
+    dout1 <= #1 next_noise();
+  end
+
+  // write and read on port 0
+  always @(negedge clk0) begin
+    if (select0 && write0 && mask0[0])
+      memory[address0] = data0;
+    if (select0 && !write0)
+      dout0 <= #3 memory[address0];
+  end
+
+  // read on port 1
+  // A write and a read of one address in one cycle are undefined in the macro. We flag it
+  // once the design has had 64 edges to leave its random start, and return garbage.
+  always @(negedge clk1) begin
+    if (select1) begin
+      if (select0 && write0 && sampled0 == sampled1 && address0 == address1) begin
+        if (edges >= 64)
+          $error("%m: address %0d read and written in one cycle", address1);
+        dout1 <= #3 next_noise();
+      end
+      else begin
+        dout1 <= #3 memory[address1];
+      end
+    end
+  end
+
+endmodule

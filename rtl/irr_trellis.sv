@@ -1,8 +1,9 @@
 // Four-state add-compare-select with 19-bit modulo path metrics.
 // For each state the four candidate costs are compared pairwise by the sign of their difference. We form
-// that difference from the two metrics and the precomputed transition-cost difference in one carry-save
-// step, so the six compares run beside the cost adders instead of after them. The one-hot winner selects
-// its cost and predecessor, and one cycle later the outputs carry the decision with the least-metric state.
+// that difference as one three-input sum of the two metrics and the precomputed transition-cost difference
+// (the node cost cancels), so the six compares run beside the cost adders instead of after them. The
+// one-hot winner selects its cost and predecessor, and a cycle later the outputs carry the decision together
+// with the least-metric state, which is the final state after column 1023.
 module irr_trellis (
   input  logic         clk,
   input  logic         reset,
@@ -36,59 +37,19 @@ module irr_trellis (
   logic [18:0] node [4];
   logic [18:0] cost [4][4];
   logic [18:0] delta [4][PAIRS];
+  logic [18:0] difference [4][PAIRS];
   logic        beaten [4][PAIRS];
   logic [3:0]  winner [4];
   logic [18:0] next_metric [4];
   logic [1:0]  survivor [4];
 
+  logic [18:0] final_difference [3];
   logic        final_beaten [PAIRS];
   logic [1:0]  least_state;
 
-  logic [18:0] gap_negated;
   logic        decided;
   logic        decided_last;
   logic [7:0]  survivor_word;
-
-  // Sign of x - y + z modulo 2^19: one carry-save row, then a Kogge-Stone carry into bit 18. We spell the
-  // prefix out because the generic adder mapping leaves a partly rippled chain on this loop.
-  function automatic logic negative_sum(input logic [18:0] x, input logic [18:0] y, input logic [18:0] z);
-    logic [18:0] sum_bits;
-    logic [18:0] carry_bits;
-    logic [18:0] generate_bits;
-    logic [18:0] propagate_bits;
-    sum_bits = x ^ ~y ^ z;
-    carry_bits = {(x[17:0] & ~y[17:0]) | (x[17:0] & z[17:0]) | (~y[17:0] & z[17:0]), 1'b1};
-    generate_bits = sum_bits & carry_bits;
-    propagate_bits = sum_bits ^ carry_bits;
-    negative_sum = propagate_bits[18];
-    for (int span = 1; span < 19; span = span * 2) begin
-      for (int i = 18; i >= span; i--) begin
-        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
-        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
-      end
-    end
-    negative_sum = negative_sum ^ generate_bits[17];
-  endfunction
-
-  // x + y + z modulo 2^19, in the same form
-  function automatic logic [18:0] sum_of_three(input logic [18:0] x, input logic [18:0] y, input logic [18:0] z);
-    logic [18:0] sum_bits;
-    logic [18:0] carry_bits;
-    logic [18:0] generate_bits;
-    logic [18:0] propagate_bits;
-    sum_bits = x ^ y ^ z;
-    carry_bits = {(x[17:0] & y[17:0]) | (x[17:0] & z[17:0]) | (y[17:0] & z[17:0]), 1'b0};
-    generate_bits = sum_bits & carry_bits;
-    propagate_bits = sum_bits ^ carry_bits;
-    sum_of_three = propagate_bits;
-    for (int span = 1; span < 19; span = span * 2) begin
-      for (int i = 18; i >= span; i--) begin
-        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
-        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
-      end
-    end
-    sum_of_three[18:1] = sum_of_three[18:1] ^ generate_bits[17:0];
-  endfunction
 
   // operands
   always_comb begin
@@ -121,7 +82,7 @@ module irr_trellis (
     for (int pair = 0; pair < PAIRS; pair++) begin
       delta[3][pair] = '0;
       if (PAIR_HIGH[2*pair +: 2] == 3) begin
-        delta[3][pair] = gap_negated;
+        delta[3][pair] = 19'd0 - {11'b00000000000, cfg_gap_cost};
       end
     end
   end
@@ -130,7 +91,7 @@ module irr_trellis (
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       for (int p = 0; p < 4; p++) begin
-        cost[s][p] = sum_of_three(base[p], transition[s][p], node[s]);
+        cost[s][p] = base[p] + transition[s][p] + node[s];
       end
     end
   end
@@ -139,7 +100,8 @@ module irr_trellis (
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       for (int pair = 0; pair < PAIRS; pair++) begin
-        beaten[s][pair] = negative_sum(metric[PAIR_HIGH[2*pair +: 2]], metric[PAIR_LOW[2*pair +: 2]], delta[s][pair]);
+        difference[s][pair] = metric[PAIR_HIGH[2*pair +: 2]] - metric[PAIR_LOW[2*pair +: 2]] + delta[s][pair];
+        beaten[s][pair] = difference[s][pair][18];
       end
     end
   end
@@ -161,12 +123,15 @@ module irr_trellis (
 
   // least metric; the compares among states 0 to 2 are those of state 3
   always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      final_difference[p] = metric[3] - metric[p];
+    end
     final_beaten[0] = beaten[3][0];
     final_beaten[1] = beaten[3][1];
-    final_beaten[2] = negative_sum(metric[3], metric[0], 19'd0);
+    final_beaten[2] = final_difference[0][18];
     final_beaten[3] = beaten[3][3];
-    final_beaten[4] = negative_sum(metric[3], metric[1], 19'd0);
-    final_beaten[5] = negative_sum(metric[3], metric[2], 19'd0);
+    final_beaten[4] = final_difference[1][18];
+    final_beaten[5] = final_difference[2][18];
     least_state = 2'd0;
     if (final_beaten[0] & !final_beaten[3] & !final_beaten[4]) begin
       least_state = 2'd1;
@@ -196,7 +161,6 @@ module irr_trellis (
 
   // decision outputs
   always_ff @(posedge clk) begin
-    gap_negated <= 19'd0 - {11'b00000000000, cfg_gap_cost};
     survivor_word <= {survivor[3], survivor[2], survivor[1], survivor[0]};
     decided_last <= branch_last;
     decision_survivor <= survivor_word;

@@ -31,7 +31,6 @@ module irr_ingress (
     output logic [2:0]   col_mask,
     output logic         col_first,
     output logic         col_last,
-    output logic         col_fill,
     output logic         profile_start,
 
     // events for the counters, per ctrl_clk period
@@ -245,7 +244,6 @@ module irr_ingress (
         col_index <= column;
         col_first <= column_is_first;
         col_last <= column_is_last;
-        col_fill <= take_fill;
         for (int k = 0; k < 3; k++) begin
             col_intensity[10 * k +: 10] <= take_fill ? 10'd0 : beat[32 * k + 16 +: 10];
             col_width[6 * k +: 6] <= take_fill ? 6'd0 : beat[32 * k + 26 +: 6];

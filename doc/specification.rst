@@ -192,9 +192,9 @@ Running at column n
 Filling
   A mismatching beat at column n raises a framing error. If n = 0, the beat is discarded and the core goes to
   searching. If n > 0, the core completes the profile with empty columns n to 1023 and then goes to searching. A
-  mismatching beat that carries the start marker and column 0 is not discarded. It is held (``cand_ready`` low) and
-  becomes column 0 once the fill has ended. Any other mismatching beat is discarded. While filling, ``cand_ready``
-  is low.
+  mismatching start beat is not discarded. Its handshake has already happened, so it is kept in the input's hold
+  register and becomes column 0 once the fill has ended. The profile starts when it becomes column 0, not at its
+  handshake. Any other mismatching beat is discarded. While filling, ``cand_ready`` is low.
 
 A framing error sets the framing bit of the interrupt status and adds one to the framing error counter.
 
@@ -231,8 +231,8 @@ The following rules keep every read ahead of the write that replaces it. They ar
   survivor SRAM is still being written at that address.
 
 A stalled output therefore stalls the input but never corrupts it. With 24 idle cycles between profiles and the
-output always ready, traceback leads the input by about 14 columns, and with the 16-point output FIFO a burst of
-about 30 cycles of ``point_ready`` low in a profile costs the input nothing.
+output always ready, traceback leads the input by about 13 - R columns. With the 16-point output FIFO a burst of up
+to 24 cycles (R = 2) of ``point_ready`` low inside a profile costs the input nothing.
 
 The Liberty view gives read data 0.36 to 0.53 ns after the falling edge. The kit's Verilog model gives it 3 ns after
 the falling edge and makes it unknown 1 ns after the next rising edge. Each wrapper therefore captures read data at

@@ -128,6 +128,7 @@ module camaqua_irr_tb;
   bit vector_mode = 1'b0;
   int profiles_started = 0;
   bit applied_no_return = 1'b0;
+  int item_index = 0;
 
   // stream statistics
   longint unsigned stall_cycles = 0;

@@ -1,6 +1,9 @@
 // Expected points, point_ready patterns and the point monitor (included in camaqua_irr_tb)
 
   logic [39:0] expect_queue[$];
+
+  // points of the profiles that the stimulus has completed so far
+  int points_due = 0;
   longint unsigned points_received = 0;
   longint unsigned first_point_edges[$];
   bit either_no_return = 1'b0;
@@ -45,6 +48,7 @@
 
   // A core reset drops the points still expected before its boundary marker.
   task automatic drop_to_boundary();
+    points_due = 0;
     while (expect_queue.size() != 0 && (expect_queue[0][39:32] == KIND_POINT ||
                                         expect_queue[0][39:32] == KIND_EITHER))
       void'(expect_queue.pop_front());
@@ -65,6 +69,17 @@
       cycles++;
       if (cycles > limit)
         fail($sformatf("%0d points still expected after %0d cycles, next %s", expect_queue.size(), limit,
+                       describe(expect_queue[0][31:0])));
+    end
+  endtask
+
+  task automatic wait_due(input int limit);
+    int cycles = 0;
+    while (points_due > 0) begin
+      next_cycle();
+      cycles++;
+      if (cycles > limit)
+        fail($sformatf("item %0d: %0d points still due after %0d cycles, next %s", item_index, points_due, limit,
                        describe(expect_queue[0][31:0])));
     end
   endtask
@@ -96,6 +111,8 @@
                      describe(point)));
     void'(expect_queue.pop_front());
     points_received++;
+    if (points_due > 0)
+      points_due--;
   endtask
 
   task automatic drive_point_ready();

@@ -196,8 +196,8 @@
     wait_cycles(4);
   endtask
 
-  // A control reset around the edge that copies the applied bank into a profile's shadow
-  // copy. The profile shows either bank in every column, never a mix, and the applied one
+  // A control reset from 12 cycles before to 2 cycles after the edge that copies the applied
+  // bank into a profile's shadow copy. The profile shows either bank in every column, never a mix, and the applied one
   // when the reset comes after that edge.
   task automatic bank_step(input int id, input int offset);
     bit intact;
@@ -211,10 +211,10 @@
       settle();
     end while (!cand_ready);
     after_ctrl_edge();
-    planned = edge_count + 8;
+    planned = edge_count + 16;
     fork
       begin
-        idle_stream(7);
+        idle_stream(15);
         stream_profile(id, 0, intact, !strict);
         if (!intact)
           fail("a profile of the bank sweep was cut");
@@ -222,7 +222,7 @@
           fail($sformatf("profile start at cycle %0d, planned %0d", start_edge, planned));
       end
       begin
-        #(8.0 * period_ns + offset * period_ns / 2.0);
+        #(16.0 * period_ns + offset * period_ns / 2.0);
         reset_now(1'b0, 1'b1, 8);
         axi_write(REG_CTRL, CTRL_ENABLE);
       end
@@ -255,8 +255,8 @@
       end
     join
     wait_drained(4000);
-    for (int offset = -6; offset <= 6; offset++)
-      bank_step(200 + offset + 6, offset);
+    for (int offset = -24; offset <= 4; offset++)
+      bank_step(240 + offset, offset);
     wait_drained(4000);
     $display("bank sweep: %0d profiles on the applied bank, %0d on the default one", either_old, either_new);
   endtask
@@ -492,6 +492,7 @@
     ready_mode = READY_ALWAYS;
     if (race_hits == 0)
       fail("no interrupt clear fell on the edge of its event");
+    $display("interrupt clear on the edge of its event in %0d of 8 trials", race_hits);
     wait_drained(4000);
     wait_cycles(40);
     check_counters(32'd11, 32'd0, 32'd1024, " after eleven profiles");

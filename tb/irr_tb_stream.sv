@@ -165,7 +165,6 @@
   localparam int EXPECTED_WORDS = 1 << 17;
   logic [159:0] stimulus [0:STIMULUS_WORDS-1];
   logic [39:0] expected_words [0:EXPECTED_WORDS-1];
-  int item_index = 0;
 
   task automatic load_vectors(input string name);
     string stimulus_file = {"tests/cases/", name, ".stim"};
@@ -201,6 +200,55 @@
     $display("vectors %s: %0d points expected", name, count);
   endtask
 
+  // stimulus tracker
+  // Follows the input states of the specification along the stimulus, so that DRAIN
+  // waits for the points of the profiles completed so far and no further.
+  bit tracked_running = 1'b0;
+  int tracked_column = 0;
+  bit tracked_enable = 1'b0;
+
+  task automatic track_boundary();
+    if ((!tracked_running || tracked_column == 0) && !tracked_enable)
+      tracked_running = 1'b0;
+  endtask
+
+  task automatic track_column();
+    tracked_column++;
+    if (tracked_column == 1024) begin
+      points_due += 1024;
+      tracked_column = 0;
+      track_boundary();
+    end
+  endtask
+
+  task automatic track_beat(input logic [111:0] beat);
+    bit start = beat[106] && beat[105:96] == 10'd0;
+    track_boundary();
+    if (!tracked_running) begin
+      if (start) begin
+        tracked_running = 1'b1;
+        tracked_column = 0;
+        track_column();
+      end
+    end
+    else if (beat[105:96] == 10'(tracked_column) && beat[106] == (tracked_column == 0) &&
+             beat[107] == (tracked_column == 1023)) begin
+      track_column();
+    end
+    else if (tracked_column == 0) begin
+      tracked_running = 1'b0;
+    end
+    else begin
+      points_due += 1024;
+      tracked_running = 1'b0;
+      if (start) begin
+        tracked_running = 1'b1;
+        tracked_column = 0;
+        track_column();
+      end
+    end
+  endtask
+
   task automatic play_item(input logic [159:0] item, input bit workload);
     logic [111:0] payload = item[111:0];
     int gap = int'(item[127:112]);
@@ -209,21 +257,33 @@
     logic [31:0] value;
     idle_stream(gap);
     case (op)
-      OP_BEAT:
+      OP_BEAT: begin
         offer_beat(payload);
-      OP_WRITE:
+        track_beat(payload);
+      end
+      OP_WRITE: begin
         axi_write(argument[11:0], payload[31:0]);
+        if ({argument[11:2], 2'b00} == REG_CTRL) begin
+          tracked_enable = payload[0];
+          track_boundary();
+        end
+      end
       OP_DRAIN:
-        wait_drained(40000);
+        wait_due(40000);
       OP_CORE_RESET: begin
         if (argument < 8)
           fail($sformatf("item %0d: core reset of %0d cycles is below the minimum", item_index, argument));
         pulse_reset(1'b1, 1'b0, int'(argument), item_index);
+        tracked_running = 1'b0;
+        tracked_column = 0;
+        track_boundary();
       end
       OP_CTRL_RESET: begin
         if (argument < 8)
           fail($sformatf("item %0d: control reset of %0d cycles is below the minimum", item_index, argument));
         pulse_reset(1'b0, 1'b1, int'(argument), item_index);
+        tracked_enable = 1'b0;
+        track_boundary();
       end
       OP_CHECK: begin
         axi_read(argument[11:0], value);

@@ -120,7 +120,7 @@ module camaqua_irr_tb;
   longint unsigned ctrl_edge_count = 0;
   string test_name = "";
   bit failed = 1'b0;
-  longint unsigned watchdog_cycles = 400000;
+  longint unsigned watchdog_cycles = 150000;
 
   int core_reset_count = 0;
   int ctrl_reset_count = 0;

@@ -560,7 +560,8 @@
   // output stalls
   // One 20-cycle burst of point_ready low in the traceback of each profile, at phases spread
   // over it, with 24 to 32 idle cycles: the input must never stall. Then short gaps with
-  // longer bursts early in each traceback, where traceback leads the input by least.
+  // longer bursts starting on each of the first 32 cycles of a traceback, where traceback
+  // leads the input by least, and eight later ones, most near its end.
   task automatic arm_burst(input int length, input int delay);
     burst_length = length;
     burst_delay = delay;
@@ -583,9 +584,10 @@
     if (stall_cycles != 0)
       fail($sformatf("the input stalled on %0d cycles with one 20-cycle output burst per profile, first at cycle %0d",
                      stall_cycles, first_stall_edge));
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < 40; k++) begin
+      int late [8] = '{250, 500, 750, 990, 1000, 1005, 1010, 1015};
       stream_profile(600 + k, (k * 7) % 24, intact);
-      arm_burst(20 + 8 * (k % 4), (k < 12) ? 3 * k : 250 * (k - 11));
+      arm_burst(20 + 8 * (k % 4), (k < 32) ? k : late[k - 32]);
     end
     wait_drained(4000);
     stalls = stall_cycles;

@@ -1,0 +1,35 @@
+include = "signoff/camaqua_irr.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/sky130hd/camaqua_irr/base/1_synth.v"
+odb = "build/flow/results/sky130hd/camaqua_irr/base/6_final.odb"
+gds = "build/flow/results/sky130hd/camaqua_irr/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["cand_data[111]"]
+reason = "bit 111 of a candidate beat is reserved and ignored by the specification"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ctrl_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each reaching only its two-flop synchronizers"

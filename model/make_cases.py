@@ -41,6 +41,13 @@ CONFIG_GAPS = config_registers(27200, 520, -700, 1920, (3, 3, 1, 9, 2, 4, 2), -8
 CONFIG_NARROW = config_registers(29440, -600, 900, 512, (4, 2, 1, 5, 4, 2, 1), 96, 256, 1200, 40)
 CONFIG_JUMPY = config_registers(30720, -600, 900, 1536, (1, 6, 3, 8, 2, 1, 3), 64, 128, 2400, 150)
 CONFIG_FLAT = config_registers(32000, 0, 0, 3200, (2, 5, 0, 4, 5, 5, 2), -40, 96, 900, 20)
+CONFIG_CLOSE = config_registers(30720, -600, 900, 1536, (1, 2, 0, 0, 1, 1, 0), 96, 192, 1200, 150)
+
+# Bands far outside the row range. Along the profile the lower edge center(c) - H runs from 65487 through 2^17 to
+# beyond 2^18 (rise), from 65487 down to -196274 (fall), and from -64 to above 65535 (cross).
+CONFIG_RISE = config_registers(0xFFFF, 32767, 32767, 48, (8, 2, 1, 3, 2, 2, 1), 96, 192, 4000, 64)
+CONFIG_FALL = config_registers(0xFFFF, -32768, -32768, 48, (8, 2, 1, 3, 2, 2, 1), 96, 192, 4000, 64)
+CONFIG_CROSS = config_registers(0, 32767, 0, 64, (8, 2, 1, 3, 2, 2, 1), 96, 192, 4000, 64)
 
 
 def configure(registers, control=ENABLE_ALL | irr.CTRL_APPLY):
@@ -54,7 +61,7 @@ def configure(registers, control=ENABLE_ALL | irr.CTRL_APPLY):
 class Scene:
     """A machined part moving under the profiler: grooves, a bump and a step on a tilted, curved plane."""
 
-    def __init__(self, rng, registers, gain=None, tol=None, spurious=0.10, occlusions=8, drift=1):
+    def __init__(self, rng, registers, gain=None, tol=None, spurious=0.10, occlusions=8, drift=1, clutter=0.0):
         self.rng = rng
         self.geometry = Config.from_bank(registers)
         self.gain = self.geometry.gain if gain is None else gain
@@ -62,6 +69,7 @@ class Scene:
         self.spurious = spurious
         self.occlusions = occlusions
         self.drift = drift
+        self.clutter = clutter
         self.primary = {}
 
     def surface(self, t, c):
@@ -97,6 +105,12 @@ class Scene:
             hidden.update(range(start, min(COLUMNS, start + self.rng.randint(1, 12))))
         return hidden
 
+    def close_candidate(self, row, intensity, width):
+        rng = self.rng
+        near = min(max(row + rng.randint(-2048, 2048), 0), 0xFFFE)
+        brightness = min(max(intensity + rng.randint(-80, 80), 0), 1023)
+        return (near, brightness, min(max(width + rng.randint(-2, 2), 0), 63))
+
     def spurious_candidate(self, c):
         rng = self.rng
         row = round(irr.band_center(self.geometry, c)) + rng.randint(-200 * 64, 200 * 64)
@@ -130,6 +144,10 @@ class Scene:
                     else:
                         brightness = int(intensity * rng.uniform(0.75, 0.98))
                     candidates.append((min(max(reflection, 0), 0xFFFE), brightness, rng.randint(2, 4)))
+
+                if self.clutter:
+                    while len(candidates) < 3 and rng.random() < self.clutter:
+                        candidates.append(self.close_candidate(row, intensity, width))
 
             chance = 0.4 if c in hidden else self.spurious
             while len(candidates) < 3 and rng.random() < chance:
@@ -169,6 +187,41 @@ def with_markers(word, index=None, start=None, end_marker=None):
     if end_marker is not None:
         word = (word & ~(1 << 107)) | (int(end_marker) << 107)
     return word
+
+
+def with_intensity(word, k, value):
+    shift = 32 * k + 16
+    return (word & ~(0x3FF << shift)) | ((value & 0x3FF) << shift)
+
+
+def near_ties(words, registers, rng, margin=2, radius=2):
+    """Retune intensities so that the two best candidates of each column differ by at most margin in node cost.
+
+    With the temporal, mirror and jump weights at 0 and W_int at 1, every column is decided by its own node costs
+    alone, and a change of one unit in any term of the two leading candidates can move the point. A column whose
+    other terms differ by more than the intensity term can make up is left as it is.
+    """
+    cfg = Config.from_bank(registers)
+    if any(cfg.weights[name] for name in ("temp", "mirror", "jump")) or cfg.weights["int"] != 1:
+        raise ValueError("near ties need W_temp, W_mirror and W_jump at 0 and W_int at 1")
+    columns = [irr.decode_beat(word).column for word in words]
+    history = [NO_RETURN] * COLUMNS
+    tuned = list(words)
+    for c, column in enumerate(columns):
+        nodes = irr.node_costs(cfg, columns, c, history, False, radius)
+        ranked = sorted((nodes[k], k) for k in range(3) if column.valid[k])
+        if len(ranked) < 2:
+            continue
+        first, second = ranked[0][1], ranked[1][1]
+        rest = [nodes[k] - ((1023 - column.intensity[k]) >> 2) for k in range(3)]
+        offset = rest[first] - rest[second] + rng.randint(-margin, margin)
+        low, high = max(0, -offset), min(255, 255 - offset)
+        if low > high:
+            continue
+        term = rng.randint(low, high)
+        for k, value in ((first, term), (second, term + offset)):
+            tuned[c] = with_intensity(tuned[c], k, max(1023 - 4 * value - rng.randint(0, 3), 0))
+    return tuned
 
 
 def beats(words, first_gap=PROFILE_GAP):
@@ -361,8 +414,20 @@ def case_config():
     items += counter_checks(profiles=0, framing=0, interrupts=0)
     items.append(write(irr.REG_CTRL, ENABLE_ALL))
     items += beats(next_profile())
+
+    # close candidates at full resolution in near ties
+    cluttered = Scene(rng, CONFIG_MAIN, clutter=0.9)
+    items += configure(CONFIG_CLOSE)
+    for s in range(3):
+        items += beats(near_ties(cluttered.profile(s), CONFIG_CLOSE, rng))
+
+    # bands whose lower edge leaves the row range, each applied for one profile
+    for s, registers in enumerate((CONFIG_RISE, CONFIG_FALL, CONFIG_CROSS)):
+        items += configure(registers)
+        items += beats(cluttered.profile(3 + s))
+
     items.append(drain())
-    items += counter_checks(profiles=1, framing=0, interrupts=irr.INT_PROFILE)
+    items += counter_checks(profiles=7, framing=0, interrupts=irr.INT_PROFILE)
     return items
 
 
@@ -480,7 +545,12 @@ CASE_TEXT = {
                "and beats while searching.",
     "config": "Staging writes without apply, apply in mid-profile, a set split across a profile start, history "
               "clears, the enable cleared in mid-profile and set again, and a control reset followed by a profile "
-              "on the default bank.",
+              "on the default bank. Then three profiles of close candidates at full resolution (within 32 pixels "
+              "of the line), decided by node costs alone, whose intensities are retuned so that the two best "
+              "candidates of most columns differ by at most 2 and a change of one unit in any term can move a "
+              "point. Last, three bands far outside the row range, each applied for one profile: the lower edge "
+              "center(c) - H rises from 65,487 through 2^17 to beyond 2^18, falls from 65,487 to -196,274, and "
+              "crosses from -64 to above 65,535.",
     "core_reset": "Core resets of 8 cycles at column 400 with the output busy, at column 700 with the output "
                   "drained, and just after a last column. Counter writes, and staging writes that must not "
                   "reach the profiles after a reset.",

@@ -9,6 +9,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 import irr_model as irr  # noqa: E402
+import make_cases  # noqa: E402
 from irr_model import COLUMNS, NO_RETURN, Config, IrrModel  # noqa: E402
 
 DEFAULTS = Config.from_bank(irr.STAGING_RESET)
@@ -132,6 +133,19 @@ def test_band_term_saturates():
     assert irr.band_term(cfg, 0, 0x8000 + 64) == 0
     assert irr.band_term(cfg, 0, 0x8000 - 64 - 47) == 2
     assert irr.band_term(cfg, 0, 0) == 255
+
+
+def test_band_center_outside_the_row_range():
+    below = Config.from_bank({**irr.STAGING_RESET, irr.REG_BAND_B0: 100, irr.REG_BAND_B1: 0x8000, irr.REG_BAND_H: 0})
+    assert irr.band_center(below, 1) == -28
+    assert irr.band_term(below, 1, 0) == 1
+    assert irr.band_term(below, 1, 100) == 8
+    above = Config.from_bank({**irr.STAGING_RESET, irr.REG_BAND_B0: 0xFFFF, irr.REG_BAND_B1: 0x7FFF,
+                              irr.REG_BAND_B2: 0x7FFF, irr.REG_BAND_H: 0})
+    assert irr.band_center(above, 1) == 65535 + 127
+    assert irr.band_term(above, 1, 0xFFFE) == 8
+    assert irr.band_center(above, 1023) == 65535 + 130940 + 130812
+    assert irr.band_term(above, 1023, 0xFFFE) == 255
 
 
 def test_neighbor_term_at_profile_edge():
@@ -338,3 +352,36 @@ def test_core_reset_drops_partial_profile():
     assert [r.sequence for r in result.profiles] == [0, 0]
     with pytest.raises(irr.ModelError):
         IrrModel().run(items + [irr.drain(), irr.check(irr.REG_CNT_PROFILES), irr.end()])
+
+
+# Generated cases
+
+def test_band_configurations_leave_the_row_range():
+    edges = {}
+    for name in ("CONFIG_RISE", "CONFIG_FALL", "CONFIG_CROSS"):
+        cfg = Config.from_bank(getattr(make_cases, name))
+        edges[name] = [irr.band_center(cfg, c) - cfg.h for c in range(COLUMNS)]
+    assert min(edges["CONFIG_CROSS"]) < 0 < 0xFFFF < max(edges["CONFIG_CROSS"])
+    assert min(edges["CONFIG_FALL"]) < -(1 << 17)
+    assert min(edges["CONFIG_RISE"]) < 1 << 17 and max(edges["CONFIG_RISE"]) >= 1 << 18
+
+
+def test_near_ties_keep_the_two_best_candidates_close():
+    rng = random.Random(3)
+    scene = make_cases.Scene(rng, make_cases.CONFIG_MAIN, clutter=0.9)
+    words = make_cases.near_ties(scene.profile(0), make_cases.CONFIG_CLOSE, rng)
+    cfg = Config.from_bank(make_cases.CONFIG_CLOSE)
+    columns = [irr.decode_beat(word).column for word in words]
+    contested, close, differences = 0, 0, set()
+    for c, col in enumerate(columns):
+        nodes = irr.node_costs(cfg, columns, c, [NO_RETURN] * COLUMNS, False, 2)
+        ranked = sorted(nodes[k] for k in range(3) if col.valid[k])
+        if len(ranked) >= 2:
+            contested += 1
+            close += ranked[1] - ranked[0] <= 2
+        rows = [col.rows[k] for k in range(3) if col.valid[k]]
+        differences.update(abs(a - b) for a in rows for b in rows if a != b)
+    assert contested > 500 and close > 0.6 * contested
+    assert all(any(d >> bit & 1 for d in differences if d < 1 << 12) for bit in range(4, 12))
+    with pytest.raises(ValueError):
+        make_cases.near_ties(words, make_cases.CONFIG_MAIN, rng)

@@ -15,7 +15,7 @@ export TMPDIR = /tmp
 export TERM ?= dumb
 RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-.PHONY: all synth floorplan global-place place ci-flow check-floorplan check-placement check-floorplan-bad FORCE
+.PHONY: all synth floorplan global-place place cts ci-flow check-floorplan check-placement check-floorplan-bad FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes. Its stamp holds their digest and is
@@ -45,7 +45,7 @@ synth: $(RESULTS)/1_synth.odb
 
 # floorplan
 FLOORPLAN_INPUTS = flow/config.mk flow/flow.sdc constraints/func.sdc flow/floorplan.tcl flow/macros.tcl \
-	flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/fastroute.tcl $(BUILD)/macros/*.lef
+	flow/macro_place.tcl flow/tapcell.tcl flow/capture.tcl flow/pdn.tcl flow/fastroute.tcl $(BUILD)/macros/*.lef
 
 $(STAMPS)/floorplan.inputs: $(RESULTS)/1_synth.odb FORCE
 	$(call digest,$(FLOORPLAN_INPUTS) $(RESULTS)/1_2_yosys.v)
@@ -59,7 +59,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # placement
 $(STAMPS)/global_place.inputs: $(RESULTS)/2_floorplan.odb FORCE
-	$(call digest,flow/config.mk flow/pins.tcl flow/macros.tcl flow/connect.tcl $(RESULTS)/2_floorplan.odb)
+	$(call digest,flow/config.mk flow/pins.tcl flow/macros.tcl flow/release.tcl $(RESULTS)/2_floorplan.odb)
 
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.inputs
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -73,6 +73,16 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.inputs
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 place: $(RESULTS)/3_place.odb
+
+# clock tree
+$(STAMPS)/cts.inputs: $(RESULTS)/3_place.odb FORCE
+	$(call digest,flow/config.mk flow/padding.tcl flow/post_cts.tcl flow/flow.sdc constraints/func.sdc \
+		$(RESULTS)/3_place.odb)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.inputs
+	$(ORFS) do-cts
+
+cts: $(RESULTS)/4_cts.odb
 
 # checks
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --work $(BUILD) \

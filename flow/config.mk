@@ -48,6 +48,7 @@ export MACRO_CHANNEL = 60
 export MACRO_STRIP = 40
 export SOUTH_PIN_GAP = 300
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
+export POST_TAPCELL_TCL = $(PROJECT_ROOT)/flow/capture.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
@@ -55,10 +56,14 @@ export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/fastroute.tcl
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
+# Left to itself, buffer_ports picks a clock delay cell, which costs each port 0.5 ns at the slow corner.
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/connect.tcl
+# Routability mode inflated the cells by half and stopped at 20% overflow, while global routing of
+# that placement used 16% of met1 to met4 with no overflow.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/release.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/connect.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/connect.tcl

@@ -25,7 +25,7 @@ set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
 set core_width [expr {$core_x1 - $core_x0}]
-set site_width 0.46
+set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
 
 lassign $::env(MACRO_PLACE_HALO) halo
 set channel $::env(MACRO_CHANNEL)
@@ -70,13 +70,14 @@ foreach inst $west {
   set side_width [expr {$side_width + [lindex [macro_size $inst] 0]}]
 }
 set pin_gap $::env(SOUTH_PIN_GAP)
-set spare [expr {($core_width - $pin_gap) / 2 - $side_width - $channel - $halo}]
+# One site of allowance in the channel and the end strip absorbs the snapping to sites.
+set spare [expr {($core_width - $pin_gap) / 2 - $side_width - $channel - $halo - 2 * $site_width}]
 if {$spare < 0} {
   set pin_gap [expr {$pin_gap + 2 * $spare}]
   set spare 0.0
   utl::warn FLW 912 [format "South pin gap narrowed to %.1f um" $pin_gap]
 }
-set south_channel [expr {$channel + $spare / 2}]
+set south_channel [expr {$channel + $site_width + $spare / 2}]
 
 set south_height 0.0
 foreach inst [concat $west $east] {
@@ -89,7 +90,7 @@ set x [expr {$centre - $pin_gap / 2}]
 foreach inst [lreverse $west] {
   lassign [macro_size $inst] width height
   set x [expr {$x - $width}]
-  set x_site [expr {$core_x0 + floor(($x - $core_x0) / $site_width) * $site_width}]
+  set x_site [expr {$core_x0 + ceil(($x - $core_x0) / $site_width) * $site_width}]
   place_sram $inst $x_site [expr {$south_top - $height}] MX
   set x [expr {$x - $south_channel}]
 }

@@ -25,6 +25,7 @@ CLOCK_PIN_SPAN = 15.0
 PIN_SLACK = 1.0
 EDGE_PITCH = 6.9
 EDGE_OFFSET = 0.8
+CAPTURE_REACH = 100.0
 TOP_SIGNAL_LAYER = "met4"
 SUPPLY_PIN_LAYER = "met5"
 
@@ -244,6 +245,32 @@ def check_keepouts(report, block, boxes, legal):
                      f"far strip of {wrapper} has no soft blockage")
 
 
+def check_capture(report, design, block, boxes):
+    # Read data arrives half a cycle late, so the flops that capture it must stay by their SRAM.
+    # Buffers that repair puts on the read nets are followed through.
+    for wrapper, outline in boxes.items():
+        inst = find_macro(block, wrapper)
+        nets = [i.getNet() for i in inst.getITerms() if i.isOutputSignal() and i.getNet() is not None]
+        seen = set()
+        far = []
+        while nets:
+            net = nets.pop()
+            for load in net.getITerms():
+                cell = load.getInst()
+                if not load.isInputSignal() or cell.getName() in seen:
+                    continue
+                seen.add(cell.getName())
+                master = cell.getMaster()
+                if design.isBuffer(master) or design.isInverter(master):
+                    nets.extend(i.getNet() for i in cell.getITerms() if i.isOutputSignal() and i.getNet() is not None)
+                elif master.isSequential():
+                    x, y = (microns(block, v) for v in cell.getLocation())
+                    distance = max(outline[0] - x, 0, x - outline[2]) + max(outline[1] - y, 0, y - outline[3])
+                    if distance > CAPTURE_REACH:
+                        far.append(f"{cell.getName()} ({distance:.0f} um)")
+        report.check(not far, f"{wrapper}: capture flops over {CAPTURE_REACH} um from the SRAM: {', '.join(far[:3])}")
+
+
 def check_pins(report, block, boxes, gap):
     die = box(block, block.getDieArea())
     north_bottom = min(boxes[w][1] for w in NORTH_ROW if w in boxes)
@@ -329,10 +356,11 @@ def check_supplies(report, block, boxes):
 
 
 def check_settings(report, config, work):
-    values = flow_settings(list(SETTINGS), config, work)
+    values = flow_settings(list(SETTINGS) + ["SLOW_LIB_FILES"], config, work)
     for name, rule in SETTINGS.items():
         value = values.get(name)
         report.check(value is not None and rule(value), f"flow setting {name} = {value!r} misses the target")
+    return values.get("SLOW_LIB_FILES", "").split()
 
 
 def main():
@@ -345,10 +373,13 @@ def main():
     args = parser.parse_args()
 
     report = Report()
-    check_settings(report, os.path.abspath(args.config), os.path.abspath(args.work))
+    libraries = check_settings(report, os.path.abspath(args.config), os.path.abspath(args.work))
     synth_area = instance_area(args.synth)
 
+    # Liberty tells buffers and flops apart.
     tech = Tech()
+    for library in libraries:
+        tech.readLiberty(library)
     design = Design(tech)
     design.readDb(args.odb)
     block = design.getBlock()
@@ -357,6 +388,7 @@ def main():
     boxes = check_macros(report, block, core)
     gap = check_rows(report, block, boxes, core)
     check_keepouts(report, block, boxes, args.legal)
+    check_capture(report, design, block, boxes)
     check_pins(report, block, boxes, gap)
     check_supplies(report, block, boxes)
 

@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
-PYTHON ?= python3
+PYTHON ?= /usr/bin/python3
 DESIGN_JSON ?= design.json
 
 BUILD = build/flow
@@ -109,3 +109,20 @@ check-floorplan-bad: $(RESULTS)/3_3_place_gp.odb
 		grep -qF -- "$$expected" $(CASES)/floorplan_faults.log || { echo "not caught: $$expected"; exit 1; }; \
 	done < tests/cases/floorplan_faults.expected
 	@echo "floorplan check caught every planted fault"
+
+# project
+.PHONY: ci cases placed-db picture
+ci:
+	scripts/ci.sh
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+placed-db:
+	@echo $(RESULTS)/3_3_place_gp.odb
+
+# PICTURE_DB and PICTURE name the database and the PNG of a run record.
+PICTURE_DB ?= $(RESULTS)/3_place.odb
+PICTURE ?= build/picture.png
+picture:
+	openroad -python scripts/layout_picture.py $(PICTURE_DB) $(PICTURE) 900

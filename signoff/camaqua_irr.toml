@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/sky130hd/camaqua_irr/base/1_synth.v"
+synth = "build/flow/results/sky130hd/camaqua_irr/base/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/camaqua_irr/base/6_final.odb"
 gds = "build/flow/results/sky130hd/camaqua_irr/base/6_final.gds"
 
@@ -33,3 +33,7 @@ scheme = "reset"
 from = ["rst_n", "ctrl_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each reaching only its two-flop synchronizers"
+
+[[timing.macro_pin]]
+name = ["u_*/u_macro/addr0*", "u_*/u_macro/addr1*", "u_*/u_macro/wmask0*"]
+reason = "the SRAM Liberty gives these pins a 0.04 ns maximum transition that no cell meets at the slow corner; they are held to the SDC's limit"

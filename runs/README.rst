@@ -1,0 +1,25 @@
+====
+Runs
+====
+
+Each row is a flow run that decided something. Slack is at ss_100C_1v60 in the func mode, with placement-estimated
+parasitics and ideal clocks unless the record says otherwise. Hold is the worst hold slack at ff_n40C_1v95 where the
+run reached a repaired stage. Area is standard-cell area without taps. The records give the tool lines behind each
+figure.
+
+====== ================================ ============== ======== ======== ======= ========== ===== ============
+Run    Record                           Stage reached  WNS (ns) TNS (ns) Hold    Overflow   DRC   Area (um2)
+====== ================================ ============== ======== ======== ======= ========== ===== ============
+s1     `s1_synthesis.rst`_              synthesis      --       --       --      --         --    about 300,000
+p1     `p1_p2_placement.rst`_           detail place   -1.60    -1.60    --      --         --    about 310,000
+p2     `p1_p2_placement.rst`_           detail place   +0.86    0.00     +0.05   0.0 (GRT)  --    313,174
+c1     `c1_stock_clock_tree.rst`_       clock tree     +0.42    0.00     +0.03   --         --    --
+====== ================================ ============== ======== ======== ======= ========== ===== ============
+
+.. _s1_synthesis.rst: s1_synthesis.rst
+.. _p1_p2_placement.rst: p1_p2_placement.rst
+.. _c1_stock_clock_tree.rst: c1_stock_clock_tree.rst
+
+Functional checks are recorded in `f1_function.rst`_.
+
+.. _f1_function.rst: f1_function.rst

@@ -1,0 +1,49 @@
+=========================
+f1: function checks
+=========================
+
+``signoff run signoff/camaqua_irr.toml --only lock,design,bench,coverage,mutants`` on the RTL at ``NEIGHBOR_RADIUS``
+= 2, with the nine bench runs listed in ``tb/README.rst``::
+
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  bench        13 of 13 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    figures: bench_profile_cycles=1048 bench_first_point_cycles=13
+
+The workload run takes exactly 1,048 cycles per profile with 24 idle cycles, so no input cycle is lost, and the first
+point of each profile leaves 13 cycles after its last column, against the specification's 19.
+
+Mutants
+=======
+
+The first mutation run left four survivors of the fixed draw:
+
+============ =========================================================== =====================================
+Survivor     Mutant                                                      Outcome
+============ =========================================================== =====================================
+14           ``irr_neighbor_scorer.sv:22``, bit 5 of the row difference  caught after the config case gained
+             stuck at 0                                                  near-tie profiles of close candidates
+                                                                         with full-resolution rows
+17           ``irr_band_scorer.sv:65``, bit 17 of the band's lower edge  caught after the config case gained
+             stuck at 0                                                  bands whose lower edge runs through
+                                                                         2^17
+9            ``irr_sram_512x32.sv:35``, read enable of ``u_hist_sram_1``  survives, see below
+             stuck at 1
+102          ``irr_trellis.sv:172``, reset value of ``decision_valid``   survives, see below
+             inverted
+============ =========================================================== =====================================
+
+With the better vectors the draw gives 29 of 30 over all modules and 19 of 20 in control logic. The two survivors
+change no output, by the following arguments. Neither is a proof, and the sign-off command did not set either aside.
+
+* Survivor 9 makes the capture register of history SRAM 1 load in cycles without a read. Only ``irr_history`` reads
+  it, and only in the cycle two cycles after its own read, where both versions agree. A probe on all eight vector,
+  stall and reset runs saw the data used 500 to 23,423 times per run, always in its capture cycle.
+* Survivor 102 gives one ``decision_valid`` pulse as the core leaves reset. It writes one survivor word at an old
+  address. The traceback is idle after a reset, and the first profile after it writes all 1,024 survivor addresses
+  before its traceback reads any of them.
+
+Coverage leaves three items unreached, within the 90% bars: the ``test_mode`` branch of ``irr_reset_sync`` (the bench
+holds ``test_mode`` at 0), the saturation of the neighbor sum, and ``final_state_held`` in ``irr_traceback``.

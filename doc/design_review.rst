@@ -7,48 +7,49 @@ broke the plan as first written, its severity, the fix that the specification no
 covers it. Rows DR-1 to DR-10 come from the first review of the plan. Rows SR-1 to SR-6 come from a second reading of
 the plan, made after the specification was started.
 
-Bench runs are named as the testbench names them (``+test=NAME``). Run records are in ``runs/``.
+Bench runs are named by their plusargs (``resets`` is ``+test=resets``, ``vectors/framing`` is ``+test=vectors
++case=framing``). Run records are in ``runs/``.
 
 ================ ======== =================================================== =============================================== ===========================================
 Case             Severity Failing case                                        Fix                                             Covered by
 ================ ======== =================================================== =============================================== ===========================================
-DR-1             high     A core reset while the peak detector is at column   After a core reset, and after a framing error    bench ``core_reset`` (mid-profile reset,
-                          400 makes the block count column 400 as its         has been filled, the input searches for a beat   next profile checked against the model
-                          column 0, so every later profile is misaligned      with the start marker and column 0               with its column tags), bench ``framing``
+DR-1             high     A core reset while the peak detector is at column   After a core reset, and after a framing error    bench ``vectors/core_reset`` (reset in
+                          400 makes the block count column 400 as its         has been filled, the input searches for a beat   mid-profile, next profile checked
+                          column 0, so every later profile is misaligned      with the start marker and column 0               with its column tags), ``vectors/framing``
 DR-2             high     An AXI write to core state during a core reset      Counters live in the control domain. AWREADY,    bench ``resets`` (accesses during a core
                           completes with OKAY and is lost                     WREADY and ARREADY are low during a core reset   reset and in the first cycle after it)
-DR-3             high     The stock clock tree takes 3.69 ns at the slow      Clock ports driven by clkbuf_8, a tree planned   clock tree run and the insertion and skew
-                          corner with derate, over the 3.5 ns cap             by stage (0.15 + 1.7 + 0.5 + 0.6 ns)             script (not built yet)
+DR-3             high     The stock clock tree takes 3.69 ns at the slow      Clock ports driven by clkbuf_8, a tree planned   run c1 measured the stock tree (missed).
+                          corner with derate, over the 3.5 ns cap             by stage (0.15 + 1.7 + 0.5 + 0.6 ns)             the planned tree is not built yet
 DR-4             medium   A raw reset of one domain clears flops that the     Raw resets reach only synchronizers. Every       bench ``resets`` (each reset in each cycle
                           other domain is sampling, so a copy mixes old,      other register resets synchronously              of an AXI transfer and each clock phase),
                           default and metastable bits                                                                          sign-off crossings on the final netlist
-DR-5             medium   An output stall drops an SRAM read in flight, and   Reads are issued only with room for the data,    bench ``gaps`` (point_ready bursts at every
+DR-5             medium   An output stall drops an SRAM read in flight, and   Reads are issued only with room for the data,    bench ``stalls`` (point_ready bursts on each
                           profile n+1 then overwrites the address             and the interlock count advances on capture      phase of a short-gap traceback), SRAM
                                                                                                                                model assertion on read-before-write order
-DR-6             medium   A band written over several registers tears at the  Apply bit and an applied bank copied on one      bench ``config`` (writes across a profile
-                          profile-start copy                                  edge                                             start, with and without apply)
+DR-6             medium   A band written over several registers tears at the  Apply bit and an applied bank copied on one      bench ``vectors/config``, ``axi`` (writes across
+                          profile-start copy                                  edge                                             a profile start, with and without apply)
 DR-7             medium   The survivor word of column 1023 is read in the     Traceback takes it from the trellis registers    SRAM model assertion (no read and write of
                           cycle it is written                                                                                  one address in one cycle), model compare
-DR-8             medium   A 20-cycle output stall stalls the input            16-point output FIFO                             bench ``gaps`` (one 20-cycle burst per
-                                                                                                                               profile, no input stall counted)
+DR-8             medium   A 20-cycle output stall stalls the input            16-point output FIFO                             bench ``stalls``, ``vectors/gaps`` (one
+                                                                                                                               20-cycle burst per profile, no stall)
 DR-9             medium   Two history SRAMs at the west end push the pin gap  South row history, survivor, gap, row SRAM,      floorplan script and the CI floorplan check
                           and the clock root 200 um east of center            history, 1,218 um each side of the gap
-DR-10            medium   No orientation puts both clock pins and port 0      Macros are oriented by port 0, the far pins are  floorplan run, insertion report (not built
-                          toward the band                                     reached through channels and a 40 um strip       yet)
-SR-1             high     A core reset alone resets the shadow registers and  The applied bank lives in the control domain,    bench ``core_reset`` (configuration still
-                          no new apply reloads them, so later profiles run    survives a core reset, and the core reloads      in force after the reset)
+DR-10            medium   No orientation puts both clock pins and port 0      Macros are oriented by port 0, the far pins are  run p2 (macro orientation), run c1
+                          toward the band                                     reached through channels and a 40 um strip       (insertion report of the stock tree)
+SR-1             high     A core reset alone resets the shadow registers and  The applied bank lives in the control domain,    bench ``resets``, ``vectors/core_reset``
+                          no new apply reloads them, so later profiles run    survives a core reset, and the core reloads      (configuration in force after the reset)
                           on defaults                                         from it at every profile start
 SR-2             high     A core reset alone withdraws a pending BVALID, and  A core reset holds only AWREADY, WREADY and      bench ``resets`` (BVALID held across a core
                           the master waits forever                            ARREADY low. Held responses still complete       reset)
 SR-3             medium   Registers reset synchronously by an asynchronously  The synchronizer output is resampled by two      RTL structure (reset tree), bench
-                          asserted signal leave a domain half reset for one   flops, which drive every synchronous reset       ``resets`` from random start states
+                          asserted signal leave a domain half reset for one   flops, which drive every synchronous reset       ``reset_sweep`` from random start states
                           cycle
-SR-4             medium   Per-cycle events counted through a held flag lose   The core reports the number of events in each    bench ``gaps`` and ``workload`` (no-return
-                          about half of them at the clock crossing            control period (0 to 2)                          counter against the model)
-SR-5             medium   Staging writes made after apply leak into the set   Apply copies every configuration register into   bench ``config`` (staging writes after
-                          being applied                                       the bank on one edge                             apply have no effect)
-SR-6             medium   The start beat that causes a framing error could    The start beat with column 0 is held and         bench ``framing`` (start marker in mid-
-                          be discarded, losing a whole good profile           becomes column 0 after the fill                  profile)
+SR-4             medium   Per-cycle events counted through a held flag lose   The core reports the number of events in each    bench ``stalls`` (``CNT_STALL`` equals the
+                          about half of them at the clock crossing            control period (0 to 2)                          port's stall count), vector counter checks
+SR-5             medium   Staging writes made after apply leak into the set   Apply copies every configuration register into   bench ``vectors/config``, ``axi`` (staging
+                          being applied                                       the bank on one edge                             writes after apply have no effect)
+SR-6             medium   The start beat that causes a framing error could    The start beat with column 0 is held and         bench ``vectors/framing`` (start marker in
+                          be discarded, losing a whole good profile           becomes column 0 after the fill                  mid-profile)
 ================ ======== =================================================== =============================================== ===========================================
 
 Smaller corrections taken from the first review: the SRAM Liberty puts read data 0.36 to 0.53 ns after the falling

@@ -134,16 +134,16 @@ one consistent value.
 Races and their outcomes
 ========================
 
-=================================================== ================================================================
-Case                                                Outcome
-=================================================== ================================================================
-AW before W, W before AW, AW and W together          the write is performed when both are held; one response each
-Read and write of one register performed on one edge the read returns the old value
-Counter write and counter event on one edge          written value plus the events of that edge
-W1C clear and interrupt event on one edge            the bit stays set
-Apply and a profile start on one ``clk`` edge        the profile uses the previous bank; the new one applies next
-Staging write after apply, before the profile start  no effect on that profile
-History clear and enable cleared in mid-profile      both take effect at the next profile start
-Framing error, then a start beat at column 0         the start beat is held and becomes column 0 after the fill
-Core reset alone with a write response pending       BVALID stays high until taken
-=================================================== ================================================================
+====================================================== ================================================================
+Case                                                   Outcome
+====================================================== ================================================================
+AW before W, W before AW, AW and W together            the write is performed when both are held, with one response
+Read and write of one register performed on one edge   the read returns the old value
+Counter write and counter event on one edge            the written value plus the events of that edge
+W1C clear and interrupt event on one edge              the bit stays set
+Apply and a profile start on one ``clk`` edge          the profile uses the previous bank, and the new one applies next
+Staging write after apply, before the profile start    no effect on that profile
+History clear and enable cleared in mid-profile        both take effect at the next profile start
+Framing error, then a start beat at column 0           the start beat is held and becomes column 0 after the fill
+Core reset alone with a write response pending         BVALID stays high until taken
+====================================================== ================================================================

@@ -287,3 +287,55 @@ shift     both 40.0 ns, in phase   1                 1           scan shift
 All flops are scan flops, in eight chains inserted after synthesis: seven in the core domain and one in the control
 domain. No chain crosses a domain or ends on a synchronizer's first stage. The clock gates are
 ``sky130_fd_sc_hd__sdlclkp`` behind ``irr_clock_gate`` and are enabled by ``scan_en`` during shift.
+
+Floorplan
+=========
+
+The outline is a rectangle with a width to height ratio of 3:2, at 46% starting utilization. We take utilization as
+OpenROAD's ``initialize_floorplan -utilization`` defines it: the area of every instance of the synthesized netlist,
+standard cells and SRAMs, over the core area. The SRAMs take 1.992 mm2 (seven 1024x8 macros of 455.3 x 446.5 um and
+two 512x32 macros of 683.1 x 416.5 um), and the first synthesis gave about 0.300 mm2 of standard cells. So the core
+is (1.992 + 0.300) / 0.46 = 4.98 mm2, which at 3:2 is 2,733.8 x 1,822.4 um. ``flow/floorplan.tcl`` computes it from
+the synthesized area at every run.
+
+The data flows west to east through a logic band in the middle of the core. The candidate pins are on the west edge
+and the point pins on the east edge. The five row SRAMs ``u_row_sram_0`` to ``u_row_sram_4`` stand along the north
+edge, about 91 um apart. Along the south edge stand, from west to east, ``u_hist_sram_0``, ``u_surv_sram``, a gap for
+the AXI, interrupt, test, clock and reset pins, ``u_row_sram_5`` and ``u_hist_sram_1``, so the clock pin sits in the
+middle of the edge. Each side of the gap takes 20 + 683.1 + 60 + 455.3 = 1,218.4 um, so the gap is 2,733.8 - 2 x
+1,218.4 = 297 um, which is 295 um on the placement grid. The plan's 300 um gap needs a core at least 2,737 um wide,
+which 46% gives only with at least 0.31 mm2 of standard cells.
+
+Every macro keeps a halo of 20 um. Channels between macros are at least 60 um and carry soft placement blockages, so
+routing and not logic fills their mouths. The north macros are placed unrotated (R0) and the south macros mirrored
+about the x axis (MX), so that port 0, whose pins are on the macro's lower edge, faces the band. The other port's
+pins, on the far edge, are reached through a strip of at least 40 um along the core edge (46.8 um north, 45.7 um
+south) and the channels. The band between the rows is 837 um high.
+
+Each SRAM's read data is captured by flops inside its wrapper, placed at the edge of the band in front of the read
+pins, because the data leaves the macro after the falling edge and has half a cycle.
+
+Signals route on met1 to met4 and nothing routes over a macro. The grid uses met1 followpins, met4 straps that stop at
+the macro halos, and met5 straps that run over the macros and connect to their met4 supply pins. The block's supply
+pins are its met5 straps.
+
+Clocking
+========
+
+``clk`` enters at the middle of the south edge. The farthest flop is about 1.4 mm across and 1.3 mm up, and the
+farthest SRAM clock pin (port 1 of a north corner macro, on its far edge) about 1.35 mm across and 1.78 mm up. The
+tree is budgeted by stage at the slow corner: 0.15 ns for the port driver (clkbuf_8), 1.7 ns for a clkbuf_16 trunk
+with repeaters every 1.2 to 1.5 mm, 0.5 ns for the tap level and 0.6 ns for the clock gate level, 3.0 ns in all
+against the specification's 3.5 ns, and skew under 0.4 ns against 0.6 ns. Each far SRAM clock pin has a branch of its
+own. The control tree is short and is delayed to match the core tree, since the paths between the two domains are
+timed as synchronous paths. Both clock pins of every 1024x8 SRAM are on ``clk``. The unused port of each history SRAM
+has its clock pin tied low.
+
+Insertion delay and skew are measured by ``scripts/clock_report.tcl`` from the clock port to every register and SRAM
+clock pin, at each corner and mode.
+
+Power
+=====
+
+The static IR drop is held to 3% of 1.80 V (54 mV) on each rail at the typical corner, with 4 mW added for each SRAM
+on top of its Liberty power. The nine SRAMs then count for about 60 mW, and the logic is estimated at 30 to 50 mW.

@@ -57,7 +57,7 @@ vectors_current() {
 
 step model "$PYTHON" -m pytest -q tests
 step vectors vectors_current
-step function signoff_only lock,design,bench,mutants function
+step function signoff_only lock,design,bench,coverage,mutants function
 if [ "$MODE" = full ]; then
     step flow make ci-flow
     step early signoff_early

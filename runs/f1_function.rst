@@ -47,3 +47,24 @@ change no output, by the following arguments. Neither is a proof, and the sign-o
 
 Coverage leaves three items unreached, within the 90% bars: the ``test_mode`` branch of ``irr_reset_sync`` (the bench
 holds ``test_mode`` at 0), the saturation of the neighbor sum, and ``final_state_held`` in ``irr_traceback``.
+
+Synthesized netlist
+===================
+
+``signoff run signoff/camaqua_irr.toml --only gatesim,size,structure,crossings`` on the synthesized netlist
+(``1_2_yosys.v``, before scan)::
+
+    PASS  size         2 of 2 items passed
+    ERROR gatesim      9 of 10 items passed
+            error final/build: files.odb: there is no file .../6_final.odb
+    figures: synth_cells=52725
+
+Every bench run passes on the synthesized netlist from three random starts and from all ones. The final netlist,
+``structure`` and ``crossings`` need the routed database, which does not exist yet, so those items failed to run.
+
+CI
+==
+
+``bash .ci/run`` on a clean clone, with ``CI=true`` and an empty home folder, ended with ``5 passed, 0 failed``:
+model 2 s, vectors 29 s, function checks 135 s (coverage was added afterwards, about 45 s more), flow through global
+placement with the floorplan check and its planted faults 738 s, early sign-off 174 s.

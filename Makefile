@@ -15,7 +15,7 @@ export TMPDIR = /tmp
 export TERM ?= dumb
 RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-.PHONY: all synth floorplan global-place place cts ci-flow check-floorplan check-placement check-floorplan-bad FORCE
+.PHONY: all synth floorplan global-place place cts ci-flow check-floorplan check-placement check-floorplan-bad check-scan FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes. Its stamp holds their digest and is
@@ -44,7 +44,7 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth.inputs
 synth: $(RESULTS)/1_synth.odb
 
 # floorplan
-FLOORPLAN_INPUTS = flow/config.mk flow/flow.sdc constraints/func.sdc flow/floorplan.tcl flow/macros.tcl \
+FLOORPLAN_INPUTS = flow/config.mk flow/flow.sdc constraints/func.sdc flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl \
 	flow/macro_place.tcl flow/tapcell.tcl flow/capture.tcl flow/pdn.tcl flow/fastroute.tcl $(BUILD)/macros/*.lef
 
 $(STAMPS)/floorplan.inputs: $(RESULTS)/1_synth.odb FORCE
@@ -59,7 +59,8 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # placement
 $(STAMPS)/global_place.inputs: $(RESULTS)/2_floorplan.odb FORCE
-	$(call digest,flow/config.mk flow/pins.tcl flow/macros.tcl flow/release.tcl $(RESULTS)/2_floorplan.odb)
+	$(call digest,flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/macros.tcl flow/release.tcl \
+		$(RESULTS)/2_floorplan.odb)
 
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.inputs
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -83,6 +84,15 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.inputs
 	$(ORFS) do-cts
 
 cts: $(RESULTS)/4_cts.odb
+
+# scan
+# The chains exist only from global placement on, so the shift check reads a netlist of the placed database.
+$(RESULTS)/3_place_scan.v: $(RESULTS)/3_place.odb
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $@.tcl
+	openroad -no_init -no_splash -exit $@.tcl
+
+check-scan: $(RESULTS)/3_place_scan.v
+	scripts/scan_shift.sh $<
 
 # checks
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --work $(BUILD) \

@@ -39,6 +39,7 @@ export ADDER_MAP_FILE =
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_replace.tcl
 export FLOORPLAN_UTILIZATION = 46
 export FLOORPLAN_ASPECT = 1.5
 export CORE_MARGIN = 4
@@ -55,6 +56,7 @@ export MAX_ROUTING_LAYER = met4
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/fastroute.tcl
 
 # placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 # Left to itself, buffer_ports picks a clock delay cell, which costs each port 0.5 ns at the slow corner.
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4

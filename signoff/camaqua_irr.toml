@@ -37,3 +37,15 @@ reason = "asynchronous reset ports, each reaching only its two-flop synchronizer
 [[timing.macro_pin]]
 name = ["u_*/u_macro/addr0*", "u_*/u_macro/addr1*", "u_*/u_macro/wmask0*"]
 reason = "the SRAM Liberty gives these pins a 0.04 ns maximum transition that no cell meets at the slow corner; they are held to the SDC's limit"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces every flop by its scan twin after the floorplan and stitches eight chains by location after global placement, so the synthesized netlist has neither; functional mode holds scan_en low"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ctrl_rst_n"]
+modes = ["shift"]
+reason = "in shift the reset synchronizers are bypassed by test_mode, so each reset port reaches its flops directly, and the tester holds both resets inactive while it shifts"

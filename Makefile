@@ -77,8 +77,8 @@ place: $(RESULTS)/3_place.odb
 
 # clock tree
 $(STAMPS)/cts.inputs: $(RESULTS)/3_place.odb FORCE
-	$(call digest,flow/config.mk flow/padding.tcl flow/post_cts.tcl flow/flow.sdc constraints/func.sdc \
-		$(RESULTS)/3_place.odb)
+	$(call digest,flow/config.mk flow/padding.tcl flow/clock_trunk.tcl flow/post_cts.tcl flow/flow.sdc \
+		constraints/func.sdc $(RESULTS)/3_place.odb)
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.inputs
 	$(ORFS) do-cts

@@ -74,7 +74,7 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/connect.tcl
 # The tree step skips its own repair: the hook reads the SDC again once the tree is built, so that the
 # port budgets count from the mean clock arrival, and repairs against that.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/padding.tcl
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_trunk.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/padding.tcl
 

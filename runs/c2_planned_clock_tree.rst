@@ -35,5 +35,7 @@ Misses and their causes:
   flops.
 * The trunk is not held to met4. Nothing in the flow sets the trunk nets' layer yet.
 
-A global route of this tree was started and was still removing overflow (extra iteration 13 of 30) when this record
-was written, so its overflow is not known.
+A global route of this tree reported overflow after its first pass and was stopped in its extra iterations (13 of 30)
+without a result, so the final overflow is not known. A global route of the placement without scan (p2) had used
+15.6% of met1 to met4 with no overflow. The scan placement carries 427 gate clones and 7.4% more cell area, which is
+the first place to look.

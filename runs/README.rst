@@ -16,6 +16,7 @@ p2     `p1_p2_placement.rst`_           detail place   +0.86    0.00     +0.05  
 c1     `c1_stock_clock_tree.rst`_       clock tree     +0.42    0.00     +0.03   --         --    --
 s2     `s2_scan.rst`_                   detail place   +0.64    0.00     --      --         --    383,346
 c2     `c2_planned_clock_tree.rst`_     clock tree     -0.21    --       --      unknown    --    --
+c3     `c3_clock_tree.rst`_             clock tree     +0.05    0.00     +0.05   --         --    --
 ====== ================================ ============== ======== ======== ======= ========== ===== ============
 
 .. _s1_synthesis.rst: s1_synthesis.rst
@@ -23,6 +24,7 @@ c2     `c2_planned_clock_tree.rst`_     clock tree     -0.21    --       --     
 .. _c1_stock_clock_tree.rst: c1_stock_clock_tree.rst
 .. _s2_scan.rst: s2_scan.rst
 .. _c2_planned_clock_tree.rst: c2_planned_clock_tree.rst
+.. _c3_clock_tree.rst: c3_clock_tree.rst
 
 Functional checks are recorded in `f1_function.rst`_.
 

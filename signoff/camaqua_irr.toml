@@ -49,3 +49,11 @@ scheme = "other"
 from = ["rst_n", "ctrl_rst_n"]
 modes = ["shift"]
 reason = "in shift the reset synchronizers are bypassed by test_mode, so each reset port reaches its flops directly, and the tester holds both resets inactive while it shifts"
+
+# The scan ports carry no data in the functional mode, where scan_en is held low, but the last flop of
+# each chain still drives its scan_out. Both keep the 30% of their clock's period that shift gives them.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]

@@ -68,3 +68,17 @@ CI
 ``bash .ci/run`` on a clean clone, with ``CI=true`` and an empty home folder, ended with ``5 passed, 0 failed``:
 model 2 s, vectors 29 s, function checks 135 s (coverage was added afterwards, about 45 s more), flow through global
 placement with the floorplan check and its planted faults 738 s, early sign-off 174 s.
+
+After scan insertion the same CI run failed its early sign-off, because the stitched chains now connect the scan
+ports and the locked limits give them no functional-mode budget::
+
+    FAIL  sdc          21 of 23 items passed
+            fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 4 more: no [[timing.port]] gives input_ns
+            fail output_delay/func: scan_out[0], scan_out[1], scan_out[2] and 4 more: no [[timing.port]] gives output_ns
+    4 passed, 1 failed
+
+The sign-off configuration now gives the scan ports in the functional mode the same 30% of their clock's period that
+the SDC gives them (3.6 ns on ``clk``, 7.2 ns on ``ctrl_clk`` for chain 7). The early run then passed ``sdc`` with 23
+of 23 items.
+
+The full CI run on a clean clone with that configuration (commit 7557d4c) ended with ``5 passed, 0 failed``.

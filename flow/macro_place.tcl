@@ -31,9 +31,11 @@ lassign $::env(MACRO_PLACE_HALO) halo
 set channel $::env(MACRO_CHANNEL)
 set strip $::env(MACRO_STRIP)
 
-# SRAM top edges sit 0.8 um above a multiple of 6.9 um, where the router reaches their pins cleanly.
+# SRAM top edges sit on a multiple of the 6.9 um routing cell. Each row has pins on its top edge
+# (dout1 in the north, port 0 in the mirrored south). With the edge 0.8 um into a routing cell, the
+# router counts that whole cell as macro and finds no track out of it: 21 such pins overflowed.
 set edge_pitch 6.9
-set edge_offset 0.8
+set edge_offset 0.0
 
 # north row
 # Port 0 (its pins on the macro's bottom edge and the lower part of its west edge) faces the band

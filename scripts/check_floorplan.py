@@ -24,7 +24,7 @@ PIN_GAP = (280.0, 400.0)
 CLOCK_PIN_SPAN = 15.0
 PIN_SLACK = 1.0
 EDGE_PITCH = 6.9
-EDGE_OFFSET = 0.8
+EDGE_OFFSET = 0.0
 CAPTURE_REACH = 100.0
 TOP_SIGNAL_LAYER = "met4"
 SUPPLY_PIN_LAYER = "met5"
@@ -159,7 +159,7 @@ def check_macros(report, block, core):
             top = outline[3]
             steps = (top - EDGE_OFFSET) / EDGE_PITCH
             report.check(abs(steps - round(steps)) * EDGE_PITCH <= 0.01,
-                         f"{name}: top edge {top:.3f} is not {EDGE_OFFSET} um above a multiple of {EDGE_PITCH} um")
+                         f"{name}: top edge {top:.3f} is not on a multiple of {EDGE_PITCH} um")
             halo = inst.getHalo()
             report.check(halo is not None and all(abs(microns(block, v) - HALO) < 1e-3
                                                   for v in (halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax())),

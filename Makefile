@@ -5,7 +5,7 @@ NUM_CORES ?= 8
 PYTHON ?= /usr/bin/python3
 DESIGN_JSON ?= design.json
 
-BUILD = build/flow
+BUILD ?= build/flow
 RESULTS = $(BUILD)/results/sky130hd/camaqua_irr/base
 STAMPS = $(BUILD)/stamps
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -15,7 +15,7 @@ export TMPDIR = /tmp
 export TERM ?= dumb
 RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-.PHONY: all synth floorplan global-place place cts ci-flow check-floorplan check-placement check-floorplan-bad check-scan FORCE
+.PHONY: all synth floorplan global-place place cts grt route final views signoff check-final ci-flow check-floorplan check-placement check-floorplan-bad check-scan FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes. Its stamp holds their digest and is
@@ -85,6 +85,43 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.inputs
 
 cts: $(RESULTS)/4_cts.odb
 
+# routing
+$(STAMPS)/grt.inputs: $(RESULTS)/4_cts.odb FORCE
+	$(call digest,flow/config.mk flow/padding.tcl flow/fastroute.tcl flow/antennas.tcl $(RESULTS)/4_cts.odb)
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.inputs
+	$(ORFS) do-5_1_grt
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(STAMPS)/route.inputs: $(RESULTS)/5_1_grt.odb FORCE
+	$(call digest,flow/config.mk $(RESULTS)/5_1_grt.odb)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.inputs
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(RESULTS)/5_route.odb
+
+# fill, final report and GDS
+$(STAMPS)/final.inputs: $(RESULTS)/5_route.odb FORCE
+	$(call digest,flow/config.mk $(RESULTS)/5_route.odb)
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final.inputs
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+final: $(RESULTS)/6_final.gds
+
+# hand-off views
+MACRO_LIBS = $(wildcard $(BUILD)/macros/*.lib)
+
+views: $(RESULTS)/6_final.gds
+	VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=build/views MACRO_LIBS="$(MACRO_LIBS)" \
+		openroad -no_init -no_splash -exit scripts/views.tcl
+
+# sign-off
+signoff:
+	BUILD=$(BUILD) scripts/signoff.sh
+
 # scan
 # The chains exist only from global placement on, so the shift check reads a netlist of the placed database.
 $(RESULTS)/3_place_scan.v: $(RESULTS)/3_place.odb
@@ -103,6 +140,9 @@ check-floorplan: $(RESULTS)/3_3_place_gp.odb
 
 check-placement: $(RESULTS)/3_place.odb
 	$(CHECK_FLOORPLAN) --legal --odb $(RESULTS)/3_place.odb
+
+check-final: $(RESULTS)/6_final.gds
+	$(CHECK_FLOORPLAN) --legal --odb $(RESULTS)/6_final.odb
 
 ci-flow: check-floorplan check-floorplan-bad
 

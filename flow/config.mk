@@ -77,6 +77,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_trunk.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/padding.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/antennas.tcl
 
 # Hold is repaired to 50 ps past the SDC's 40 ps uncertainty at both corners: about 25 ps covers the gap
 # between the flow's estimated parasitics and sign-off's extraction, and the other 25 ps covers the

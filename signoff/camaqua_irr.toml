@@ -2,10 +2,14 @@ include = "signoff/camaqua_irr.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's work area; another run's area is judged with -D flow=build/NAME.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/sky130hd/camaqua_irr/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/camaqua_irr/base/6_final.odb"
-gds = "build/flow/results/sky130hd/camaqua_irr/base/6_final.gds"
+synth = "$flow/results/sky130hd/camaqua_irr/base/1_2_yosys.v"
+odb = "$flow/results/sky130hd/camaqua_irr/base/6_final.odb"
+gds = "$flow/results/sky130hd/camaqua_irr/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -87,7 +87,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # routing
 $(STAMPS)/grt.inputs: $(RESULTS)/4_cts.odb FORCE
-	$(call digest,flow/config.mk flow/padding.tcl flow/fastroute.tcl flow/antennas.tcl $(RESULTS)/4_cts.odb)
+	$(call digest,flow/config.mk flow/padding.tcl flow/global_route.tcl flow/antennas.tcl $(RESULTS)/4_cts.odb)
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.inputs
 	$(ORFS) do-5_1_grt

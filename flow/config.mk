@@ -76,7 +76,7 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/connect.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_trunk.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/antennas.tcl
 
 # Hold is repaired to 50 ps past the SDC's 40 ps uncertainty at both corners: about 25 ps covers the gap

@@ -1,0 +1,13 @@
+# Global route settings
+
+source [file join [file dirname [info script]] padding.tcl]
+
+# layer adjustments
+# With one adjustment of 0.2 on every layer, global route put 45% of the wire on met1, and the first
+# three detailed-routing passes each took 13 minutes over 40,000 met1 shorts (run r1). Taking more
+# of met1 and met2 out of the global router's count moves the demand up to met3 and met4, which
+# have room (15% and 6% used).
+set_global_routing_layer_adjustment met1 0.6
+set_global_routing_layer_adjustment met2 0.45
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.15

@@ -15,7 +15,7 @@ export TMPDIR = /tmp
 export TERM ?= dumb
 RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-.PHONY: all synth floorplan global-place place cts grt route final views signoff check-final ci-flow check-floorplan check-placement check-floorplan-bad check-scan FORCE
+.PHONY: all synth floorplan global-place place cts grt route repair final views signoff check-final ci-flow check-floorplan check-placement check-floorplan-bad check-scan FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes. Its stamp holds their digest and is
@@ -97,10 +97,21 @@ grt: $(RESULTS)/5_1_grt.odb
 $(STAMPS)/route.inputs: $(RESULTS)/5_1_grt.odb FORCE
 	$(call digest,flow/config.mk $(RESULTS)/5_1_grt.odb)
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.inputs
+# The routed database is kept as 5_routed.odb, and the repair writes 5_route.odb from it.
+$(RESULTS)/5_routed.odb: $(STAMPS)/route.inputs
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $@
 
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_routed.odb
+
+# repair with extracted parasitics
+$(STAMPS)/repair.inputs: $(RESULTS)/5_routed.odb FORCE
+	$(call digest,flow/route_repair.tcl $(RESULTS)/5_routed.odb)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/repair.inputs
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair run
+
+repair: $(RESULTS)/5_route.odb
 
 # fill, final report and GDS
 $(STAMPS)/final.inputs: $(RESULTS)/5_route.odb FORCE

@@ -75,8 +75,6 @@ read_liberty $cells
 read_liberty $srams/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
 read_liberty $srams/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 read_db $::env(CLOCK_ODB)
-read_sdc $sdc
-set_propagated_clock [all_clocks]
 
 # parasitics
 if {[info exists ::env(SPEF_DIR)]} {
@@ -97,6 +95,11 @@ if {[info exists ::env(SPEF_DIR)]} {
   estimate_parasitics -placement
   puts "NOTE $where: no SPEF_DIR, parasitics estimated from placement"
 }
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# With a SPEF read, a pin's arrival property crashed OpenSTA until timing had been updated once.
+report_worst_slack -max
 
 # clock networks
 # Each network is walked from its port through buffers, inverters, clock gates and muxes. A sink is

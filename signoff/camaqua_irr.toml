@@ -32,6 +32,16 @@ what = "unread_input"
 names = ["cand_data[111]"]
 reason = "bit 111 of a candidate beat is reserved and ignored by the specification"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the register file decodes aligned 32-bit words only, and the interface ignores the two byte-address bits"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
+reason = "every response is OKAY by the interface, including a read or write of an unmapped address"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ctrl_rst_n"]

@@ -3,7 +3,8 @@ Runs
 ====
 
 Each row is a flow run that decided something. Slack is at ss_100C_1v60 in the func mode, with placement-estimated
-parasitics and ideal clocks unless the record says otherwise. Hold is the worst hold slack at ff_n40C_1v95 where the
+parasitics and ideal clocks unless the record says otherwise. Routed runs give sign-off's figures (r1) or those of
+the repair on the routed database (r2), both with extracted parasitics. Hold is the worst hold slack at ff_n40C_1v95 where the
 run reached a repaired stage. Area is standard-cell area without taps. The records give the tool lines behind each
 figure.
 
@@ -17,6 +18,10 @@ c1     `c1_stock_clock_tree.rst`_       clock tree     +0.42    0.00     +0.03  
 s2     `s2_scan.rst`_                   detail place   +0.64    0.00     --      --         --    383,346
 c2     `c2_planned_clock_tree.rst`_     clock tree     -0.21    --       --      unknown    --    --
 c3     `c3_clock_tree.rst`_             clock tree     +0.05    0.00     +0.05   --         --    --
+g1     `g1_global_route.rst`_           global route   --       --       --      33 -> 11   --    --
+r1     `r1_first_route.rst`_            sign-off       -0.106   -0.35    +0.009  0          0     369,314
+c4     `c4_clock_tree.rst`_             clock tree     -0.137   -0.8     +0.055  --         --    --
+r2     `r2_repaired_route.rst`_         route repair   +0.14    0.00     +0.07   0          --    --
 ====== ================================ ============== ======== ======== ======= ========== ===== ============
 
 .. _s1_synthesis.rst: s1_synthesis.rst
@@ -25,6 +30,10 @@ c3     `c3_clock_tree.rst`_             clock tree     +0.05    0.00     +0.05  
 .. _s2_scan.rst: s2_scan.rst
 .. _c2_planned_clock_tree.rst: c2_planned_clock_tree.rst
 .. _c3_clock_tree.rst: c3_clock_tree.rst
+.. _g1_global_route.rst: g1_global_route.rst
+.. _r1_first_route.rst: r1_first_route.rst
+.. _c4_clock_tree.rst: c4_clock_tree.rst
+.. _r2_repaired_route.rst: r2_repaired_route.rst
 
 Functional checks are recorded in `f1_function.rst`_.
 

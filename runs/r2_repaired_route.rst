@@ -2,7 +2,7 @@
 r2: tree c4, lighter met1 and routed repair
 ===========================================
 
-r2 takes the placement of r1 and the flow's current scripts: the c4 clock tree, global-route adjustments of 0.6,
+r2 takes the placement of r1 (the same synthesis, floorplan and placement stamps) and the flow's current scripts: the c4 clock tree, global-route adjustments of 0.6,
 0.45, 0.2 and 0.15 on met1 to met4 (``flow/global_route.tcl``), and the repair on the routed database
 (``flow/route_repair.tcl``).
 
@@ -35,3 +35,49 @@ were found on r1: a ``sky130_fd_sc_hd__probe_p_8`` chosen as a buffer, whose out
 (GRT-0029), until the stage applied the platform's don't-use list; and a global router without pin access for the
 new cells. The detailed route of the repair did not stay local. Its first pass worked over the whole block
 (24,226 violations), so the stage costs about as much as the first detailed route.
+
+The repair's reroute took 48 minutes, 29 of them in the detailed route and 25 in two rounds of antenna repair (269
+and 42 diodes), and ended with no router or antenna violation.
+
+Sign-off, run without DRC and LVS to fit the time left (``--only function,logic,timing,layout,project``, 10
+minutes), gave ``SIGNOFF FAIL`` with 24 checks passed. Against r1:
+
+========================== ====================== ======================
+Figure                     r1 (c3, no repair)     r2 (c4, repaired)
+========================== ====================== ======================
+Setup at ss, func          -0.106 ns              +0.180 ns
+Hold at ff                 +0.009 ns              +0.065 ns
+Slew over 1.5 ns, ss       122 pins, 1.75 ns      97 pins, 4.65 ns
+Capacitance, ss            7 pins                 15 pins
+Clock-pin slew at tt       236 ps, 128 pins       250 ps, 1,025 pins
+Clock skew (sign-off)      0.97 ns                0.85 ns
+Port register skew         0.598 ns               0.365 ns
+Power on the workload      112.8 mW               113.7 mW
+IR drop                    0.03%                  0.03%
+Standard-cell area         369,314 um2            378,980 um2
+========================== ====================== ======================
+
+Setup, hold and the port skew now pass. The slew and capacitance misses moved to the SRAM address nets::
+
+    fail slew/func/ss_100C_1v60: 97 pins over; worst u_row_sram_5/u_macro/addr1[3] 4.65 ns (at most 1.5)
+    fail capacitance/func/ss_100C_1v60: 15 pins over; worst u_row_sram_5/wire7938/X 188.7 fF (at most 81.49)
+
+``repair_design`` split the long address nets with buffers placed along the estimated route, which runs through
+the SRAM halos and channels, and ``detailed_placement`` then moved some of them up to 229 um to a legal site::
+
+    total displacement       3307.6 u
+    max displacement          228.8 u
+
+A buffer moved that far drives the whole wire again, and the SRAM pin behind it sees 4.65 ns. The next repair has to
+keep its new buffers where they were meant to be (a displacement limit, or the halos opened to buffers), and the
+tree needs stronger leaves for the typical-corner clock slew: c4 made the leaves small to match the gate delay,
+which took the clock-pin slew over 150 ps at a third of the registers.
+
+The project's own scripts on r2: the scan flush passes (eight chains, 3,636 flops), the four-state reset simulation
+of the final netlist passes, the hold buffers take 0.02% of the standard-cell area (9 buffers), and the floorplan
+check passes. DRC and LVS were not run on r2. They passed on r1, whose layout differs in routing, buffers and
+diodes, so they remain to be run.
+
+.. image:: r2_layout.png
+
+The routed r2 layout from its GDS (met2 red, met3 green, met4 yellow, met5 purple).

@@ -21,7 +21,7 @@ c3     `c3_clock_tree.rst`_             clock tree     +0.05    0.00     +0.05  
 g1     `g1_global_route.rst`_           global route   --       --       --      33 -> 11   --    --
 r1     `r1_first_route.rst`_            sign-off       -0.106   -0.35    +0.009  0          0     369,314
 c4     `c4_clock_tree.rst`_             clock tree     -0.137   -0.8     +0.055  --         --    --
-r2     `r2_repaired_route.rst`_         sign-off       +0.180   0.00     +0.065  0          --    378,980
+r2     `r2_repaired_route.rst`_         sign-off       +0.180   0.00     +0.065  0          0     378,980
 ====== ================================ ============== ======== ======== ======= ========== ===== ============
 
 .. _s1_synthesis.rst: s1_synthesis.rst

@@ -39,8 +39,8 @@ new cells. The detailed route of the repair did not stay local. Its first pass w
 The repair's reroute took 48 minutes, 29 of them in the detailed route and 25 in two rounds of antenna repair (269
 and 42 diodes), and ended with no router or antenna violation.
 
-Sign-off, run without DRC and LVS to fit the time left (``--only function,logic,timing,layout,project``, 10
-minutes), gave ``SIGNOFF FAIL`` with 24 checks passed. Against r1:
+Sign-off ran in two parts, every check but DRC and LVS first (``--only function,logic,timing,layout,project``,
+10 minutes), which gave ``SIGNOFF FAIL`` with 24 checks passed, and then DRC and LVS, which passed. Against r1:
 
 ========================== ====================== ======================
 Figure                     r1 (c3, no repair)     r2 (c4, repaired)
@@ -75,8 +75,7 @@ which took the clock-pin slew over 150 ps at a third of the registers.
 
 The project's own scripts on r2: the scan flush passes (eight chains, 3,636 flops), the four-state reset simulation
 of the final netlist passes, the hold buffers take 0.02% of the standard-cell area (9 buffers), and the floorplan
-check passes. DRC and LVS were not run on r2. They passed on r1, whose layout differs in routing, buffers and
-diodes, so they remain to be run.
+check passes. DRC and LVS ran afterwards in a run of their own (``--only drc,lvs``, 33 minutes) and both passed.
 
 .. image:: r2_layout.png
 

@@ -34,7 +34,7 @@ Unit                             Job
 ``irr_registers``                AXI4-Lite slave, register file, applied bank and counters on ``ctrl_clk``
 ================================ ==================================================================================
 
-R is the parameter ``NEIGHBOR_RADIUS`` (1 to 3). The design is built with the default of the top module, which is 2.
+R is the parameter ``NEIGHBOR_RADIUS`` (1 to 3). The design is built with the default of the top module, which is 1.
 
 Numbers and notation
 ====================

@@ -438,7 +438,7 @@ class Result:
 class IrrModel:
     """Block state at transaction level: one call per stimulus item, in stimulus order."""
 
-    def __init__(self, radius=2, ablate=()):
+    def __init__(self, radius=1, ablate=()):
         if not 1 <= radius <= 3:
             raise ValueError("NEIGHBOR_RADIUS must be 1 to 3")
         self.radius = radius

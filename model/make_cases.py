@@ -23,6 +23,10 @@ SETTLE = irr.SETTLE_CYCLES
 ENABLE_ALL = irr.CTRL_ENABLE | irr.CTRL_PROFILE_IRQ | irr.CTRL_FRAMING_IRQ
 
 
+# NEIGHBOR_RADIUS of the design (the top module's default); --radius sets another.
+RADIUS = 1
+
+
 def config_registers(b0, b1, b2, h, weights, gain, tol, nr_cost, gap_cost):
     return {
         irr.REG_BAND_B0: b0 & 0xFFFF,
@@ -194,13 +198,14 @@ def with_intensity(word, k, value):
     return (word & ~(0x3FF << shift)) | ((value & 0x3FF) << shift)
 
 
-def near_ties(words, registers, rng, margin=2, radius=2):
+def near_ties(words, registers, rng, margin=2, radius=None):
     """Retune intensities so that the two best candidates of each column differ by at most margin in node cost.
 
     With the temporal, mirror and jump weights at 0 and W_int at 1, every column is decided by its own node costs
     alone, and a change of one unit in any term of the two leading candidates can move the point. A column whose
     other terms differ by more than the intensity term can make up is left as it is.
     """
+    radius = RADIUS if radius is None else radius
     cfg = Config.from_bank(registers)
     if any(cfg.weights[name] for name in ("temp", "mirror", "jump")) or cfg.weights["int"] != 1:
         raise ValueError("near ties need W_temp, W_mirror and W_jump at 0 and W_int at 1")
@@ -664,11 +669,13 @@ def list_table(columns, rows):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--radius", type=int, default=2, help="NEIGHBOR_RADIUS of the design")
+    parser.add_argument("--radius", type=int, default=1, help="NEIGHBOR_RADIUS of the design")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
     parser.add_argument("--only", nargs="*", choices=sorted(CASES), help="cases to write")
     parser.add_argument("--no-ablation", action="store_true", help="skip the weight-zero reruns and README.rst")
     args = parser.parse_args()
+    global RADIUS
+    RADIUS = args.radius
 
     args.out.mkdir(parents=True, exist_ok=True)
     summaries = []

@@ -1,7 +1,7 @@
 // camaqua-irr specular interreflection rejecter
 
 module camaqua_irr #(
-    parameter int NEIGHBOR_RADIUS = 2
+    parameter int NEIGHBOR_RADIUS = 1
 ) (
     input  logic         clk,
     input  logic         ctrl_clk,

@@ -3,7 +3,7 @@
 // keeps, per column, the smallest saturated distance, with 255 for a column that has no valid candidate. The
 // second stage sums the 2R column distances and scales the sum to the 8-bit term.
 module irr_neighbor_scorer #(
-  parameter int NEIGHBOR_RADIUS = 2
+  parameter int NEIGHBOR_RADIUS = 1
 ) (
   input  logic                                clk,
   input  logic [48*(2*NEIGHBOR_RADIUS+1)-1:0] score_rows,

@@ -3,7 +3,7 @@
 // for R empty columns, so column c is presented in the cycle after column c+R or the flush reached position 0.
 // Older positions are emptied when column 0 enters, which pads the window at both profile edges.
 module irr_window #(
-  parameter int NEIGHBOR_RADIUS = 2
+  parameter int NEIGHBOR_RADIUS = 1
 ) (
   input  logic                                clk,
   input  logic                                reset,

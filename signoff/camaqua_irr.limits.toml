@@ -84,3 +84,8 @@ max = 1048
 [[goal]]
 figure = "bench_first_point_cycles"
 max = 19
+
+# outline from 46% starting utilization at 3:2, first full pass: die 2,742.06 x 1,833.28 um
+[[goal]]
+figure = "die_area_um2"
+max = 5027000

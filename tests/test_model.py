@@ -374,7 +374,7 @@ def test_near_ties_keep_the_two_best_candidates_close():
     columns = [irr.decode_beat(word).column for word in words]
     contested, close, differences = 0, 0, set()
     for c, col in enumerate(columns):
-        nodes = irr.node_costs(cfg, columns, c, [NO_RETURN] * COLUMNS, False, 2)
+        nodes = irr.node_costs(cfg, columns, c, [NO_RETURN] * COLUMNS, False, make_cases.RADIUS)
         ranked = sorted(nodes[k] for k in range(3) if col.valid[k])
         if len(ranked) >= 2:
             contested += 1

@@ -58,8 +58,12 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.inputs
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # placement
+# Settings from global placement on (flow/place.mk) and the RC estimate do not reach synthesis or the
+# floorplan, so they count from here.
+PLACE_CONFIG = flow/config.mk flow/place.mk flow/layer_rc.tcl
+
 $(STAMPS)/global_place.inputs: $(RESULTS)/2_floorplan.odb FORCE
-	$(call digest,flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/macros.tcl flow/release.tcl \
+	$(call digest,$(PLACE_CONFIG) flow/scan_stitch.tcl flow/pins.tcl flow/macros.tcl flow/release.tcl \
 		$(RESULTS)/2_floorplan.odb)
 
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.inputs
@@ -68,7 +72,7 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.inputs
 global-place: $(RESULTS)/3_3_place_gp.odb
 
 $(STAMPS)/place.inputs: $(RESULTS)/3_3_place_gp.odb FORCE
-	$(call digest,flow/config.mk flow/padding.tcl flow/connect.tcl $(RESULTS)/3_3_place_gp.odb)
+	$(call digest,$(PLACE_CONFIG) flow/padding.tcl flow/connect.tcl $(RESULTS)/3_3_place_gp.odb)
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.inputs
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -77,7 +81,7 @@ place: $(RESULTS)/3_place.odb
 
 # clock tree
 $(STAMPS)/cts.inputs: $(RESULTS)/3_place.odb FORCE
-	$(call digest,flow/config.mk flow/padding.tcl flow/clock_trunk.tcl flow/post_cts.tcl flow/flow.sdc \
+	$(call digest,$(PLACE_CONFIG) flow/padding.tcl flow/clock_trunk.tcl flow/post_cts.tcl flow/flow.sdc \
 		constraints/func.sdc $(RESULTS)/3_place.odb)
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.inputs
@@ -87,7 +91,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # routing
 $(STAMPS)/grt.inputs: $(RESULTS)/4_cts.odb FORCE
-	$(call digest,flow/config.mk flow/padding.tcl flow/global_route.tcl flow/antennas.tcl $(RESULTS)/4_cts.odb)
+	$(call digest,$(PLACE_CONFIG) flow/padding.tcl flow/global_route.tcl flow/antennas.tcl $(RESULTS)/4_cts.odb)
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.inputs
 	$(ORFS) do-5_1_grt
@@ -95,7 +99,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.inputs
 grt: $(RESULTS)/5_1_grt.odb
 
 $(STAMPS)/route.inputs: $(RESULTS)/5_1_grt.odb FORCE
-	$(call digest,flow/config.mk $(RESULTS)/5_1_grt.odb)
+	$(call digest,$(PLACE_CONFIG) $(RESULTS)/5_1_grt.odb)
 
 # The routed database is kept as 5_routed.odb, and the repair writes 5_route.odb from it.
 $(RESULTS)/5_routed.odb: $(STAMPS)/route.inputs
@@ -106,7 +110,7 @@ route: $(RESULTS)/5_routed.odb
 
 # repair with extracted parasitics
 $(STAMPS)/repair.inputs: $(RESULTS)/5_routed.odb FORCE
-	$(call digest,flow/route_repair.tcl $(RESULTS)/5_routed.odb)
+	$(call digest,$(PLACE_CONFIG) flow/route_repair.tcl $(RESULTS)/5_routed.odb)
 
 $(RESULTS)/5_route.odb: $(STAMPS)/repair.inputs
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair run
@@ -115,7 +119,7 @@ repair: $(RESULTS)/5_route.odb
 
 # fill, final report and GDS
 $(STAMPS)/final.inputs: $(RESULTS)/5_route.odb FORCE
-	$(call digest,flow/config.mk $(RESULTS)/5_route.odb)
+	$(call digest,$(PLACE_CONFIG) $(RESULTS)/5_route.odb)
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final.inputs
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
@@ -144,7 +148,7 @@ check-scan: $(RESULTS)/3_place_scan.v
 
 # checks
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --work $(BUILD) \
-	--synth $(RESULTS)/1_synth.odb
+	--synth $(RESULTS)/2_floorplan.odb
 
 check-floorplan: $(RESULTS)/3_3_place_gp.odb
 	$(CHECK_FLOORPLAN) --odb $(RESULTS)/3_3_place_gp.odb

@@ -1,14 +1,25 @@
 # Core outline from the synthesized area
 
 # Utilization is counted as initialize_floorplan -utilization counts it: every instance, macros
-# included, over the core area.
+# included, over the core area, on the scan-mapped netlist. Every flop therefore becomes its scan
+# twin here, before the outline is sized; flow/scan_replace.tcl connects the scan enables after the
+# floorplan, and the chains are stitched by location once the cells have been placed.
+scan_replace
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set instance_area 0.0
+set scan_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$inst findITerm SCE] ne "NULL" && [$inst findITerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
   set instance_area [expr {$instance_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
+if {$scan_flops == 0} {
+  utl::error FLW 913 "No scan flop after scan_replace: the outline would be sized on the netlist before scan"
+}
+puts "Floorplan: $scan_flops scan flops in the netlist that sizes the outline"
 
 set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
 set aspect $::env(FLOORPLAN_ASPECT)

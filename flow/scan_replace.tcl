@@ -1,7 +1,8 @@
 # Scan flops
 
-# Every flop becomes its scan twin here, after the outline was sized on the synthesized netlist. The
-# chains are stitched by location once the cells have been placed.
+# flow/floorplan.tcl replaced every flop by its scan twin before it sized the outline. Here each scan
+# enable joins scan_en; scan_replace again finds nothing left to replace. The chains are stitched by
+# location once the cells have been placed.
 scan_replace
 
 set block [ord::get_db_block]

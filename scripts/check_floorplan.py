@@ -110,11 +110,24 @@ def flow_settings(names, config, work):
 
 
 def instance_area(db_path):
+    """Area of the scan-mapped netlist: every instance of the floorplan database (after scan replacement),
+    macros included, less the tap and end cells that the floorplan adds."""
     db = odb.dbDatabase.create()
     odb.read_db(db, db_path)
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
-    return sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()) / dbu / dbu
+    area = 0
+    scan = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() in ("CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST") or master.isFiller():
+            continue
+        if inst.findITerm("SCE") is not None and inst.findITerm("SCD") is not None:
+            scan += 1
+        area += master.getWidth() * master.getHeight()
+    if scan == 0:
+        raise SystemExit(f"{db_path}: no scan flop, so this is not the scan-mapped netlist")
+    return area / dbu / dbu
 
 
 def check_outline(report, block, synth_area):
@@ -366,7 +379,7 @@ def check_settings(report, config, work):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", required=True, help="placed database")
-    parser.add_argument("--synth", required=True, help="synthesized database, for the starting utilization")
+    parser.add_argument("--synth", required=True, help="floorplan database with the scan-mapped netlist, for the starting utilization")
     parser.add_argument("--legal", action="store_true", help="the database is legalized")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--work", default="build/flow")

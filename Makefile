@@ -72,7 +72,9 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.inputs
 global-place: $(RESULTS)/3_3_place_gp.odb
 
 $(STAMPS)/place.inputs: $(RESULTS)/3_3_place_gp.odb FORCE
-	$(call digest,$(PLACE_CONFIG) flow/padding.tcl flow/connect.tcl $(RESULTS)/3_3_place_gp.odb)
+	$(call digest,$(PLACE_CONFIG) flow/far_pins.tcl flow/macros.tcl flow/padding.tcl flow/connect.tcl \
+		flow/displacement.tcl flow/detail_place_pre.tcl flow/detail_place_post.tcl \
+		$(RESULTS)/3_3_place_gp.odb)
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.inputs
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -81,7 +83,7 @@ place: $(RESULTS)/3_place.odb
 
 # clock tree
 $(STAMPS)/cts.inputs: $(RESULTS)/3_place.odb FORCE
-	$(call digest,$(PLACE_CONFIG) flow/padding.tcl flow/clock_trunk.tcl flow/post_cts.tcl flow/flow.sdc \
+	$(call digest,$(PLACE_CONFIG) flow/padding.tcl flow/clock_trunk.tcl flow/post_cts.tcl flow/displacement.tcl flow/flow.sdc \
 		constraints/func.sdc $(RESULTS)/3_place.odb)
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.inputs
@@ -110,7 +112,7 @@ route: $(RESULTS)/5_routed.odb
 
 # repair with extracted parasitics
 $(STAMPS)/repair.inputs: $(RESULTS)/5_routed.odb FORCE
-	$(call digest,$(PLACE_CONFIG) flow/route_repair.tcl $(RESULTS)/5_routed.odb)
+	$(call digest,$(PLACE_CONFIG) flow/route_repair.tcl flow/displacement.tcl $(RESULTS)/5_routed.odb)
 
 $(RESULTS)/5_route.odb: $(STAMPS)/repair.inputs
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair run

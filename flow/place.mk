@@ -15,9 +15,10 @@ export GPL_TIMING_DRIVEN = 1
 # that placement used 16% of met1 to met4 with no overflow.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/release.tcl
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/far_pins.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/connect.tcl
-export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/padding.tcl
-export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/connect.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/detail_place_pre.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/detail_place_post.tcl
 
 # clock tree and repair
 # The tree step skips its own repair: the hook reads the SDC again once the tree is built, so that the

@@ -5,7 +5,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 repair_timing_helper
+source [file join [file dirname [info script]] displacement.tcl]
+mark_locations
 detailed_placement
+report_displacement "post-tree repair" 10.0
 check_placement -verbose
 
 # Buffers from the repair get their supply pins.

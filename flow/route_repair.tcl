@@ -44,7 +44,10 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 -verbose
+source [file join [file dirname [info script]] displacement.tcl]
+mark_locations
 detailed_placement
+report_displacement "routed repair" 10.0
 check_placement -verbose
 report_repair "After repair"
 

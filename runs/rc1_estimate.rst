@@ -1,6 +1,6 @@
-==============================================
+================================================
 rc1: Estimated parasitics against the extraction
-==============================================
+================================================
 
 Run r2 passed the flow's own slew and capacitance checks, yet sign-off found about a thousand slew and dozens of
 capacitance violations. The flow's estimate of wire and via RC (``flow/layer_rc.tcl``) was the kit's generic

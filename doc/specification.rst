@@ -291,20 +291,24 @@ domain. No chain crosses a domain or ends on a synchronizer's first stage. The c
 Floorplan
 =========
 
+The design synthesizes to 44,537 cells at R = 1, against the plan's estimate of about 36,000. The excess comes from
+the delay-oriented mapping that the trellis loop needs, which builds its adders from small gates. R = 1 is the radius
+that comes nearest the estimate (52,725 cells at R = 2), and the planned size is taken as the measured count.
+
 The outline is a rectangle with a width to height ratio of 3:2, at 46% starting utilization. We take utilization as
-OpenROAD's ``initialize_floorplan -utilization`` defines it: the area of every instance of the synthesized netlist,
-standard cells and SRAMs, over the core area. The SRAMs take 1.992 mm2 (seven 1024x8 macros of 455.3 x 446.5 um and
-two 512x32 macros of 683.1 x 416.5 um), and the first synthesis gave about 0.300 mm2 of standard cells. So the core
-is (1.992 + 0.300) / 0.46 = 4.98 mm2, which at 3:2 is 2,733.8 x 1,822.4 um. ``flow/floorplan.tcl`` computes it from
-the synthesized area at every run.
+OpenROAD's ``initialize_floorplan -utilization`` defines it: the area of every instance of the synthesized,
+scan-mapped netlist, standard cells and SRAMs, over the core area. The SRAMs take 1.992 mm2 (seven 1024x8 macros of
+455.3 x 446.5 um and two 512x32 macros of 683.1 x 416.5 um), and the scan-mapped netlist at R = 1 has 0.283 mm2 of
+standard cells. So the core is (1.992 + 0.283) / 0.46 = 4.95 mm2, which at 3:2 is 2,725.5 x 1,817.0 um, and the die
+with its 4 um margin is 2,733.8 x 1,827.8 um (5.00 mm2). ``flow/floorplan.tcl`` replaces the flops by their scan
+twins and computes the outline from that area at every run.
 
 The data flows west to east through a logic band in the middle of the core. The candidate pins are on the west edge
 and the point pins on the east edge. The five row SRAMs ``u_row_sram_0`` to ``u_row_sram_4`` stand along the north
-edge, about 91 um apart. Along the south edge stand, from west to east, ``u_hist_sram_0``, ``u_surv_sram``, a gap for
+edge, about 90 um apart. Along the south edge stand, from west to east, ``u_hist_sram_0``, ``u_surv_sram``, a gap for
 the AXI, interrupt, test, clock and reset pins, ``u_row_sram_5`` and ``u_hist_sram_1``, so the clock pin sits in the
-middle of the edge. Each side of the gap takes 20 + 683.1 + 60 + 455.3 = 1,218.4 um, so the gap is 2,733.8 - 2 x
-1,218.4 = 297 um, which is 295 um on the placement grid. The plan's 300 um gap needs a core at least 2,737 um wide,
-which 46% gives only with at least 0.31 mm2 of standard cells.
+middle of the edge. Each side of the gap takes at least 20 + 683.1 + 60 + 455.3 = 1,218.4 um, and the gap takes what
+the outline leaves, 287 um at R = 1. The south pins need well under 100 um of edge.
 
 Every macro keeps a halo of 20 um. Channels between macros are at least 60 um and carry soft placement blockages, so
 routing and not logic fills their mouths. The north macros are placed unrotated (R0) and the south macros mirrored

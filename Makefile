@@ -22,8 +22,7 @@ all: place
 # rewritten only when that differs, so make's time order follows content.
 define digest
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(1) > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # macro views

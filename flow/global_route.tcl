@@ -11,3 +11,16 @@ set_global_routing_layer_adjustment met1 0.6
 set_global_routing_layer_adjustment met2 0.45
 set_global_routing_layer_adjustment met3 0.2
 set_global_routing_layer_adjustment met4 0.15
+
+# repair moves
+# The stage legalizes the repair's buffers twice, and each time the longest moves are listed.
+source [file join [file dirname [info script]] displacement.tcl]
+if {[info commands ::legalize_cells] eq ""} {
+  rename ::detailed_placement ::legalize_cells
+  proc ::detailed_placement {args} {
+    mark_locations
+    set result [legalize_cells {*}$args]
+    report_displacement "global-route repair" 10.0
+    return $result
+  }
+}

@@ -1,7 +1,5 @@
-# Hand-off views of the routed block
-#
-#   VIEWS_ODB=DB.odb VIEWS_DIR=DIR MACRO_LIBS="A.lib B.lib" openroad -no_init -no_splash -exit scripts/views.tcl
-#
+# Hand-off views of one level of the routed block (run by scripts/views.sh)
+
 # Each corner's SPEF and Liberty are written in a session of their own, because with several corners
 # loaded the fast view takes the slow corner's clock-to-output and hides hold misses at the top.
 
@@ -14,20 +12,39 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {VIEWS_ODB VIEWS_DIR MACRO_LIBS} {
+foreach name {VIEWS_LEVEL VIEWS_ODB VIEWS_DIR VIEWS_MODES MACRO_LIBS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "set $name"
   }
 }
+set level $::env(VIEWS_LEVEL)
 set odb $::env(VIEWS_ODB)
 set out $::env(VIEWS_DIR)
+set modes $::env(VIEWS_MODES)
 if {![file exists $odb]} {
   fail "no database $odb"
+}
+if {[llength $modes] % 2} {
+  fail "VIEWS_MODES must pair each mode with its SDC"
+}
+foreach {mode sdc} $modes {
+  if {![file exists $sdc]} {
+    fail "no SDC $sdc for mode $mode"
+  }
 }
 file mkdir $out
 
 # one session per corner
 if {![info exists ::env(VIEWS_CORNER)]} {
+  if {[info exists ::env(VIEWS_GDS)] && $::env(VIEWS_GDS) ne ""} {
+    set gds $::env(VIEWS_GDS)
+  } else {
+    set gds [file rootname $odb].gds
+  }
+  if {![file exists $gds]} {
+    fail "no GDS $gds"
+  }
+
   foreach {corner rc} $corners {
     set ::env(VIEWS_CORNER) $corner
     set ::env(VIEWS_RC) $rc
@@ -35,31 +52,36 @@ if {![info exists ::env(VIEWS_CORNER)]} {
       puts $output
       fail "the $corner session stopped"
     }
-    if {![regexp -line {^DONE } $output]} {
+    if {![regexp -line "^DONE $corner\$" $output]} {
       puts $output
       fail "the $corner session wrote no views"
     }
   }
 
-  # netlist, abstract, layout and constraints
+  # database, netlist, abstract and layout
   read_db $odb
-  write_verilog $out/camaqua_irr.v
-  write_abstract_lef -bloat_occupied_layers $out/camaqua_irr.lef
-  file copy -force [file rootname $odb].gds $out/camaqua_irr.gds
-  file copy -force constraints/func.sdc $out/camaqua_irr_func.sdc
-  file copy -force constraints/shift.sdc $out/camaqua_irr_shift.sdc
+  file copy -force $odb $out/$level.odb
+  write_verilog $out/$level.v
+  write_abstract_lef -bloat_occupied_layers $out/$level.lef
+  file copy -force $gds $out/$level.gds
+
+  # constraints by mode
+  foreach {mode sdc} $modes {
+    file copy -force $sdc $out/${level}_$mode.sdc
+    lappend expected ${level}_$mode.sdc
+  }
 
   foreach {corner rc} $corners {
-    lappend expected camaqua_irr_$corner.lib camaqua_irr_$corner.spef
+    lappend expected ${level}_$corner.lib ${level}_$corner.spef
   }
-  lappend expected camaqua_irr.v camaqua_irr.lef camaqua_irr.gds camaqua_irr_func.sdc camaqua_irr_shift.sdc
+  lappend expected $level.odb $level.v $level.lef $level.gds
   foreach file $expected {
     if {![file exists $out/$file] || [file size $out/$file] == 0} {
       fail "$out/$file is missing or empty"
     }
     puts "VIEW $out/$file"
   }
-  puts "PASS: hand-off views in $out"
+  puts "PASS: views of $level in $out"
   exit 0
 }
 
@@ -71,12 +93,12 @@ foreach lib $::env(MACRO_LIBS) {
   read_liberty $lib
 }
 
-# The views are written without the port drivers of the SDC. A driving cell on the clock port would
-# be counted into every arc of the model, and the top gives its own drivers.
-set sdc [open constraints/func.sdc]
+# The Liberty is written from the first mode's SDC without its port drivers. A driving cell on the
+# clock port would be counted into every arc of the model, and the top gives its own drivers.
+set sdc [open [lindex $modes 1]]
 set text [read $sdc]
 close $sdc
-set stripped [file join $out func_no_drivers.sdc]
+set stripped [file join $out ${level}_${corner}_no_drivers.sdc]
 set copy [open $stripped w]
 foreach line [split $text "\n"] {
   if {![string match "set_driving_cell *" $line]} {
@@ -91,9 +113,9 @@ file delete $stripped
 # parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rc_rules.$::env(VIEWS_RC).calibre
-write_spef $out/camaqua_irr_$corner.spef
-read_spef $out/camaqua_irr_$corner.spef
+write_spef $out/${level}_$corner.spef
+read_spef $out/${level}_$corner.spef
 
 # timing model
-write_timing_model -library_name camaqua_irr_$corner $out/camaqua_irr_$corner.lib
+write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
 puts "DONE $corner"

@@ -6,11 +6,13 @@ source [file join [file dirname [info script]] padding.tcl]
 # With one adjustment of 0.2 on every layer, global route put 45% of the wire on met1, and the first
 # three detailed-routing passes each took 13 minutes over 40,000 met1 shorts (run r1). Taking more
 # of met1 and met2 out of the global router's count moves the demand up to met3 and met4, which
-# have room (15% and 6% used).
+# have room (15% and 6% used). At R = 1 with 0.2 and 0.15 on met3 and met4, the dense trellis
+# overflowed by 160, 115 of it on met3, while met3 and met4 were 24% and 16% used over the block,
+# so both now keep only 0.05 back.
 set_global_routing_layer_adjustment met1 0.6
 set_global_routing_layer_adjustment met2 0.45
-set_global_routing_layer_adjustment met3 0.2
-set_global_routing_layer_adjustment met4 0.15
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
 
 # repair moves
 # The stage legalizes the repair's buffers twice, and each time the longest moves are listed.

@@ -239,6 +239,33 @@ the falling edge and makes it unknown 1 ns after the next rising edge. Each wrap
 the next rising edge into a register inside the wrapper, placed at the macro's pins, and a stalled consumer holds the
 captured value.
 
+Access schedule
+---------------
+
+Every SRAM access follows from the profiles that the core has started since its last core reset, numbered n = 0, 1, 2
+and so on from that reset. Port 0 of a 1024x8 SRAM only writes and port 1 only reads. A 512x32 SRAM reads and
+writes on port 0, and no port is accessed twice on one edge.
+
+================ ===================================================== =============================================
+SRAM             Written                                               Read
+================ ===================================================== =============================================
+row SRAMs        every column of profile n once, in column order, at   by traceback of profile n, columns 1023 down
+                 the profile's address, including empty columns         to 0
+survivor SRAM    the survivor word of every column of profile n once,  by traceback of profile n, columns 1022 down
+                 in column order, at the profile's address              to 0
+history buffer b by traceback of profile n (b = n mod 2), columns 1023  by profile n (b = n mod 2) when it is scored
+                 down to 0, column c into word c/2 with byte mask 1100  with history, words 0 to 511 in order
+                 for odd c and 0011 for even c
+================ ===================================================== =============================================
+
+Traceback reads column c of profile n after profile n has written it and before profile n+1 writes the same address,
+which is its column 1023 - c. A history buffer is read only when a traceback since the last core reset has written
+all of it, and it is never written while a profile is reading it.
+
+A core reset cuts the schedule short wherever it is, and it restarts at profile 0. Accesses on the first three
+``clk`` edges after ``rst_n`` falls may still belong to the work that the reset cuts. From the fourth edge up to the
+edge that takes the first start beat after the release, no SRAM is read or written.
+
 Performance
 ===========
 

@@ -42,6 +42,7 @@
       "+test=stalls",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+23",
+      "+test=reset_phases",
       "+test=axi"
     ]
   },

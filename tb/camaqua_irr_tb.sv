@@ -124,6 +124,7 @@ module camaqua_irr_tb;
 
   int core_reset_count = 0;
   int ctrl_reset_count = 0;
+  longint unsigned core_assert_edge = 0;
   longint unsigned core_release_edge = 0;
   bit vector_mode = 1'b0;
   int profiles_started = 0;
@@ -242,6 +243,7 @@ module camaqua_irr_tb;
   task automatic reset_now(input bit core, input bit control, input int cycles);
     if (core) begin
       rst_n = 1'b0;
+      core_assert_edge = edge_count;
       core_reset_count++;
       profiles_started = 0;
       if (vector_mode)
@@ -273,6 +275,7 @@ module camaqua_irr_tb;
     return !rst_n || (edge_count + 1 <= core_release_edge + 2);
   endfunction
 
+  `include "irr_tb_memories.sv"
   `include "irr_tb_axi.sv"
   `include "irr_tb_stream.sv"
   `include "irr_tb_runs.sv"
@@ -346,6 +349,8 @@ module camaqua_irr_tb;
         run_resets();
       "reset_sweep":
         run_reset_sweep();
+      "reset_phases":
+        run_reset_phases();
       "axi":
         run_axi();
       "stalls":

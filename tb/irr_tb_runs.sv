@@ -594,3 +594,67 @@
     wait_cycles(40);
     check_register(REG_CNT_STALL, 32'(stalls), " after the output stalls");
   endtask
+
+  // core resets in each phase of a profile
+  // Profile A is cut in its input, in the trellis after its last column, at its first point, in
+  // mid-traceback, at its last point, in the idle gap after it, or while the next profile B
+  // enters during its traceback. Profile C follows in the first cycle after the reset and must
+  // come out whole, numbered 0. The schedule monitor checks every SRAM access on the way.
+  task automatic phase_reset(input int phase);
+    int first_points;
+    case (phase)
+      0: wait (stream_id == 800 + 4 * phase && stream_column >= 2);
+      1: wait (stream_id == 800 + 4 * phase && stream_column >= 600);
+      2: begin
+        wait (stream_id == 800 + 4 * phase && stream_column == 1023);
+        wait_cycles(3);
+      end
+      3: begin
+        wait (stream_id == 800 + 4 * phase && stream_column == 1023);
+        first_points = first_point_edges.size();
+        wait (first_point_edges.size() > first_points);
+      end
+      4: begin
+        wait (stream_id == 800 + 4 * phase && stream_column == 1023);
+        wait (expect_queue.size() <= 512);
+      end
+      5: begin
+        wait (stream_id == 800 + 4 * phase && stream_column == 1023);
+        wait (expect_queue.size() <= 1);
+      end
+      6: begin
+        wait (stream_id == 800 + 4 * phase && stream_column == 1023);
+        wait_drained(4000);
+        wait_cycles(6);
+      end
+      default: wait (stream_id == 801 + 4 * phase && stream_column >= 6);
+    endcase
+    $display("reset phase %0d: cycle %0d, profile %0d column %0d taken, %0d points expected", phase, edge_count,
+             stream_id, stream_column, expect_queue.size());
+    pulse_reset(1'b1, 1'b0, 8, phase);
+  endtask
+
+  task automatic run_reset_phases();
+    bit intact;
+    pulse_reset(1'b1, 1'b1, 8, 0);
+    axi_write(REG_CTRL, CTRL_ENABLE);
+    for (int phase = 0; phase < 8; phase++) begin
+      int id = 800 + 4 * phase;
+
+      // odd phases cut a profile of odd parity
+      if (phase % 2 == 1)
+        stream_profile(id + 3, 24, intact);
+      fork
+        begin
+          stream_profile(id, 24, intact, 1'b0, 1'b0, '0, 1'b1);
+          if (phase == 7)
+            stream_profile(id + 1, 0, intact, 1'b0, 1'b0, '0, 1'b1);
+        end
+        phase_reset(phase);
+      join
+      stream_profile(id + 2, 0, intact);
+      if (!intact)
+        fail($sformatf("the profile after the core reset in phase %0d was cut", phase));
+      wait_drained(4000);
+    end
+  endtask

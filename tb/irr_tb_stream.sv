@@ -136,11 +136,19 @@
   endtask
 
   // Streams profile id after gap idle cycles and queues its points if no core reset cut it.
+  // With stop_at_reset the rest of the profile is not offered once a core reset has cut it.
   task automatic stream_profile(input int id, input int gap, output bit intact, input bit either = 1'b0,
-                                input bit write_on_start = 1'b0, input logic [31:0] start_write = '0);
+                                input bit write_on_start = 1'b0, input logic [31:0] start_write = '0,
+                                input bit stop_at_reset = 1'b0);
+    int resets = core_reset_count;
+    bit stopped = 1'b0;
     idle_stream(gap);
     for (int column = 0; column < 1024; column++) begin
       logic [111:0] beat = directed_beat(id, column);
+      if (stop_at_reset && core_reset_count != resets) begin
+        stopped = 1'b1;
+        break;
+      end
       for (int k = 0; k < 3; k++)
         if (beat[108+k] && beat[32*k +: 16] != 16'hFFFF) begin
           profile_slots[column] = 2'(k);
@@ -155,7 +163,7 @@
       stream_id = id;
       stream_column = column;
     end
-    intact = (accept_resets == start_resets) && start_edge > 0;
+    intact = !stopped && (accept_resets == start_resets) && start_edge > 0;
     if (intact)
       expect_profile(start_sequence, start_no_return, either);
   endtask
@@ -372,8 +380,10 @@
       return;
     if (points_pending())
       fail($sformatf("%0d points never arrived", expect_queue.size()));
-    $display("%0d points checked, %0d profiles started, %0d stalled cycles", points_received,
-             profile_start_edges.size(), stall_cycles);
+    if (profile_start_edges.size() != 0 && schedule_checked == 0)
+      fail("profiles ran, but no SRAM access was checked against the schedule");
+    $display("%0d points checked, %0d profiles started, %0d stalled cycles, %0d SRAM accesses on schedule",
+             points_received, profile_start_edges.size(), stall_cycles, schedule_checked);
     $display("BENCH PASS");
     $finish;
   endtask

@@ -1,4 +1,46 @@
 // Behavioural model of the 512x32 dual-port SRAM macro for simulation
+`ifndef IRR_SRAM_TRACE
+`define IRR_SRAM_TRACE
+// Accesses of every SRAM model, for the testbench's schedule checks. Both model files carry this
+// package, so that either can be compiled first.
+package irr_sram_trace;
+  localparam int SLOTS = 16;
+  int macros = 0;
+  string names [SLOTS];
+  int words [SLOTS];
+  longint unsigned reads [SLOTS];
+  longint unsigned writes [SLOTS];
+  int read_address [SLOTS];
+  int write_address [SLOTS];
+  logic [3:0] write_mask [SLOTS];
+
+  function automatic int join_trace(input string name, input int size);
+    int slot = macros;
+    if (slot < SLOTS) begin
+      names[slot] = name;
+      words[slot] = size;
+      macros++;
+    end
+    return slot;
+  endfunction
+
+  function automatic void note_read(input int slot, input int address);
+    if (slot < SLOTS) begin
+      reads[slot] = reads[slot] + 1;
+      read_address[slot] = address;
+    end
+  endfunction
+
+  function automatic void note_write(input int slot, input int address, input logic [3:0] mask);
+    if (slot < SLOTS) begin
+      writes[slot] = writes[slot] + 1;
+      write_address[slot] = address;
+      write_mask[slot] = mask;
+    end
+  endfunction
+endpackage
+`endif
+
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
 `ifdef USE_POWER_PINS
   inout vccd1,
@@ -16,6 +58,8 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   input  logic [8:0] addr1,
   output logic [31:0] dout1
 );
+
+  import irr_sram_trace::*;
 
   logic [31:0] memory [0:511];
 
@@ -43,6 +87,10 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   logic [8:0] address1;
   time        sampled1 = 1;
   int         edges = 0;
+  int         trace_slot;
+
+  initial
+    trace_slot = join_trace($sformatf("%m"), 512);
 
   always @(posedge clk0) begin
     select0 = !csb0;
@@ -51,6 +99,10 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     address0 = addr0;
     data0 = din0;
     sampled0 = $time;
+    if (select0 && write0)
+      note_write(trace_slot, int'(address0), wmask0);
+    if (select0 && !write0)
+      note_read(trace_slot, int'(address0));
     if (edges < 64)
       edges = edges + 1;
     dout0 <= #1 next_noise();
@@ -60,6 +112,8 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     select1 = !csb1;
     address1 = addr1;
     sampled1 = $time;
+    if (select1)
+      note_read(trace_slot, int'(address1));
     dout1 <= #1 next_noise();
   end
 

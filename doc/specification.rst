@@ -231,8 +231,8 @@ The following rules keep every read ahead of the write that replaces it. They ar
   survivor SRAM is still being written at that address.
 
 A stalled output therefore stalls the input but never corrupts it. With 24 idle cycles between profiles and the
-output always ready, traceback leads the input by about 13 - R columns. With the 16-point output FIFO a burst of up
-to 24 cycles (R = 2) of ``point_ready`` low inside a profile costs the input nothing.
+output always ready, traceback leads the input by about 13 - R columns. With the 16-point output FIFO a burst of 20
+cycles of ``point_ready`` low inside a profile, at any phase of traceback, costs the input nothing.
 
 The Liberty view gives read data 0.36 to 0.53 ns after the falling edge. The kit's Verilog model gives it 3 ns after
 the falling edge and makes it unknown 1 ns after the next rising edge. Each wrapper therefore captures read data at

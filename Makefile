@@ -15,8 +15,11 @@ export TMPDIR = /tmp
 export TERM ?= dumb
 RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-.PHONY: all synth floorplan global-place place cts grt route repair final views signoff check-final ci-flow check-floorplan check-placement check-floorplan-bad check-scan FORCE
+.PHONY: all synth floorplan global-place place cts grt route repair final views views-b signoff check-final ci-flow check-floorplan check-placement check-floorplan-bad check-scan FORCE
 all: place
+
+# B stepping
+include eco/eco.mk
 
 # A stage runs again when the content of its inputs changes. Its stamp holds their digest and is
 # rewritten only when that differs, so make's time order follows content.
@@ -131,12 +134,16 @@ final: $(RESULTS)/6_final.gds
 MACRO_LIBS = $(wildcard $(BUILD)/macros/*.lib)
 
 views: $(RESULTS)/6_final.gds
-	VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=build/views MACRO_LIBS="$(MACRO_LIBS)" \
-		openroad -no_init -no_splash -exit scripts/views.tcl
+	MACRO_LIBS="$(MACRO_LIBS)" scripts/views.sh camaqua_irr $(RESULTS)/6_final.odb build/views/camaqua_irr \
+		func=constraints/func.sdc shift=constraints/shift.sdc
+
+views-b: $(ECO_RESULTS)/6_final.gds
+	MACRO_LIBS="$(MACRO_LIBS)" scripts/views.sh camaqua_irr_b $(ECO_RESULTS)/6_final.odb build/views/camaqua_irr_b \
+		func=eco/func.sdc shift=eco/shift.sdc
 
 # sign-off
 signoff:
-	BUILD=$(BUILD) scripts/signoff.sh
+	BUILD=$(BUILD) ECO_BUILD=$(ECO_BUILD) scripts/signoff.sh
 
 # scan
 # The chains exist only from global placement on, so the shift check reads a netlist of the placed database.

@@ -1,11 +1,12 @@
 #!/bin/bash
-# Sign-off of the routed block: the rebuild to GDS, the sign-off command and the project's own scripts
+# Sign-off of both steppings: the rebuild to GDS, the B ECO, the sign-off command and the project's own scripts
 set -u
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build/flow}
+ECO_BUILD=${ECO_BUILD:-build/flow_b}
 RESULTS=$BUILD/results/sky130hd/camaqua_irr/base
-VIEWS=build/views
+ECO_RESULTS=$ECO_BUILD/results/sky130hd/camaqua_irr/base
 LOGS=build/signoff_logs
 passed=0
 failed=0
@@ -29,33 +30,50 @@ step() {
 }
 
 # Only SIGNOFF PASS is signed off. OPEN fails this step too, since its pending items are misses.
-signoff_full() {
-    local log=build/signoff_run.log
-    signoff run signoff/camaqua_irr.toml -D flow="$BUILD" > "$log" 2>&1
+signoff_level() {
+    local config=$1 area=$2 out=$3
+    local log=$out.log
+    mkdir -p "$(dirname "$log")"
+    signoff run "$config" -D flow="$area" --out "$out" > "$log" 2>&1
     local status=$?
     cat "$log"
     [ $status -eq 0 ] && tail -1 "$log" | grep -q '^SIGNOFF PASS'
 }
 
-# The clock report takes one SPEF a corner from the hand-off views, named by corner.
-clock_final() {
-    mkdir -p build/views/spef
+# The clock report takes one SPEF a corner from the level's hand-off views, named by corner.
+clock_level() {
+    local level=$1 database=$2 modes=$3
+    local views=build/views/$level
+    mkdir -p "$views/spef"
     local corner
     for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do
-        ln -sfn "../camaqua_irr_$corner.spef" "build/views/spef/$corner.spef"
+        ln -sfn "../${level}_$corner.spef" "$views/spef/$corner.spef"
     done
-    CLOCK_ODB=$RESULTS/6_final.odb SPEF_DIR=build/views/spef \
+    CLOCK_ODB=$database SPEF_DIR=$views/spef CLOCK_MODES="$modes" \
         openroad -no_init -no_splash -exit scripts/clock_report.tcl
 }
 
+# level camaqua_irr
+A_MODES="func constraints/func.sdc shift constraints/shift.sdc"
 step build make final BUILD="$BUILD"
 step views make views BUILD="$BUILD"
-step signoff signoff_full
+step signoff signoff_level signoff/camaqua_irr.toml "$BUILD" build/signoff/camaqua_irr
 step scan scripts/scan_shift.sh "$RESULTS/6_final.v"
 step fourstate scripts/fourstate_reset.sh "$RESULTS/6_final.v"
-step clock clock_final
+step clock clock_level camaqua_irr "$RESULTS/6_final.odb" "$A_MODES"
 step hold env HOLD_ODB="$RESULTS/6_final.odb" openroad -no_init -no_splash -exit scripts/hold_buffers.tcl
 step floorplan make check-final BUILD="$BUILD"
+
+# level camaqua_irr_b, the ECO on the routed A database
+B_MODES="func eco/func.sdc shift eco/shift.sdc"
+step b_build make eco-final BUILD="$BUILD" ECO_BUILD="$ECO_BUILD"
+step b_moves make eco-check BUILD="$BUILD" ECO_BUILD="$ECO_BUILD"
+step b_views make views-b BUILD="$BUILD" ECO_BUILD="$ECO_BUILD"
+step b_signoff signoff_level signoff/camaqua_irr_b.toml "$ECO_BUILD" build/signoff/camaqua_irr_b
+step b_scan scripts/scan_shift.sh "$ECO_RESULTS/6_final.v"
+step b_fourstate scripts/fourstate_reset.sh "$ECO_RESULTS/6_final.v"
+step b_clock clock_level camaqua_irr_b "$ECO_RESULTS/6_final.odb" "$B_MODES"
+step b_hold env HOLD_ODB="$ECO_RESULTS/6_final.odb" openroad -no_init -no_splash -exit scripts/hold_buffers.tcl
 
 if [ $failed -gt 0 ]; then
     echo "missed: ${missed[*]}"

@@ -65,7 +65,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 PLACE_CONFIG = flow/config.mk flow/place.mk flow/layer_rc.tcl
 
 $(STAMPS)/global_place.inputs: $(RESULTS)/2_floorplan.odb FORCE
-	$(call digest,$(PLACE_CONFIG) flow/scan_stitch.tcl flow/pins.tcl flow/macros.tcl flow/release.tcl \
+	$(call digest,$(PLACE_CONFIG) flow/unit_regions.tcl flow/scan_stitch.tcl flow/pins.tcl flow/macros.tcl flow/release.tcl \
 		$(RESULTS)/2_floorplan.odb)
 
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.inputs

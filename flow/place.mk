@@ -1,10 +1,12 @@
 # camaqua-irr settings for OpenROAD-flow-scripts from global placement on (included by flow/config.mk)
 
-# The flow's estimate of wire and via RC, set from a comparison with sign-off's extraction
-# (flow/layer_rc.tcl gives the table).
+# The flow's estimate of wire and via RC, set from a comparison with sign-off's extraction (run rc1).
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/layer_rc.tcl
 
 # placement
+# Seed flops of ingress, the register file, traceback and egress hold the units in data-flow order
+# through both global placements (run p3).
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/unit_regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 # Left to itself, buffer_ports picks a clock delay cell, which costs each port 0.5 ns at the slow corner.

@@ -23,6 +23,7 @@ r1     `r1_first_route.rst`_            sign-off       -0.106   -0.35    +0.009 
 c4     `c4_clock_tree.rst`_             clock tree     -0.137   -0.8     +0.055  --         --    --
 r2     `r2_repaired_route.rst`_         sign-off       +0.180   0.00     +0.065  0          0     378,980
 rc1    `rc1_estimate.rst`_              RC estimate    --       --       --      --         --    --
+p3     `p3_unit_placement.rst`_         global place   +0.646   --       --      --         --    --
 ====== ================================ ============== ======== ======== ======= ========== ===== ============
 
 .. _s1_synthesis.rst: s1_synthesis.rst
@@ -36,6 +37,7 @@ rc1    `rc1_estimate.rst`_              RC estimate    --       --       --     
 .. _c4_clock_tree.rst: c4_clock_tree.rst
 .. _r2_repaired_route.rst: r2_repaired_route.rst
 .. _rc1_estimate.rst: rc1_estimate.rst
+.. _p3_unit_placement.rst: p3_unit_placement.rst
 
 Functional checks are recorded in `f1_function.rst`_. ``runs/signoff.csv`` holds the figures of run r2 as
 ``signoff run --record`` wrote them, and the sign-off command compares later runs against it.

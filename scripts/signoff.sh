@@ -34,7 +34,7 @@ signoff_level() {
     local config=$1 area=$2 out=$3
     local log=$out.log
     mkdir -p "$(dirname "$log")"
-    signoff run "$config" -D flow="$area" --out "$out" --record > "$log" 2>    signoff run "$config" -D flow="$area" --out "$out" > "$log" 2>&11
+    signoff run "$config" -D flow="$area" --out "$out" --record > "$log" 2>&1
     local status=$?
     cat "$log"
     [ $status -eq 0 ] && tail -1 "$log" | grep -q '^SIGNOFF PASS'

@@ -24,6 +24,7 @@ c4     `c4_clock_tree.rst`_             clock tree     -0.137   -0.8     +0.055 
 r2     `r2_repaired_route.rst`_         sign-off       +0.180   0.00     +0.065  0          0     378,980
 rc1    `rc1_estimate.rst`_              RC estimate    --       --       --      --         --    --
 p3     `p3_unit_placement.rst`_         global place   +0.646   --       --      --         --    --
+c5     `c5_clock_tree.rst`_             clock tree     +0.075   --       --      --         --    --
 ====== ================================ ============== ======== ======== ======= ========== ===== ============
 
 .. _s1_synthesis.rst: s1_synthesis.rst
@@ -38,8 +39,11 @@ p3     `p3_unit_placement.rst`_         global place   +0.646   --       --     
 .. _r2_repaired_route.rst: r2_repaired_route.rst
 .. _rc1_estimate.rst: rc1_estimate.rst
 .. _p3_unit_placement.rst: p3_unit_placement.rst
+.. _c5_clock_tree.rst: c5_clock_tree.rst
 
-Functional checks are recorded in `f1_function.rst`_. ``runs/signoff.csv`` holds the figures of run r2 as
+Functional checks are recorded in `f1_function.rst`_ and, for the SRAM access schedule and the reset phases, in
+`f2_mutants.rst`_. ``runs/signoff.csv`` holds the figures of run r2 as
 ``signoff run --record`` wrote them, and the sign-off command compares later runs against it.
 
 .. _f1_function.rst: f1_function.rst
+.. _f2_mutants.rst: f2_mutants.rst

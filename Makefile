@@ -75,7 +75,7 @@ global-place: $(RESULTS)/3_3_place_gp.odb
 
 $(STAMPS)/place.inputs: $(RESULTS)/3_3_place_gp.odb FORCE
 	$(call digest,$(PLACE_CONFIG) flow/far_pins.tcl flow/macros.tcl flow/padding.tcl flow/connect.tcl \
-		flow/displacement.tcl flow/detail_place_pre.tcl flow/detail_place_post.tcl \
+		flow/displacement.tcl flow/names.tcl flow/detail_place_pre.tcl flow/detail_place_post.tcl \
 		$(RESULTS)/3_3_place_gp.odb)
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.inputs

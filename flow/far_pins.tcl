@@ -112,21 +112,23 @@ foreach inst [$block getInsts] {
     }
 
     # chain from the pin outwards
+    # Nets and buffers need names of their own: a Verilog netlist can't hold a wire and a cell of
+    # one name, and the extracted SPEF mixes them up (run r3).
     set base [string map {/ _ [ _ ] _} "far_[$inst getName]_$pin"]
     set input [$iterm isInputSignal]
     $iterm disconnect
-    set link [chain_net ${base}_pin]
+    set link [chain_net ${base}_net_pin]
     $iterm connect $link
     set index 0
     foreach point $points {
       set buffer [chain_buffer ${base}_$index {*}$point]
       if {$input} {
         [$buffer findITerm X] connect $link
-        set link [expr {$index == [llength $points] - 1 ? $net : [chain_net ${base}_$index]}]
+        set link [expr {$index == [llength $points] - 1 ? $net : [chain_net ${base}_net_$index]}]
         [$buffer findITerm A] connect $link
       } else {
         [$buffer findITerm A] connect $link
-        set link [expr {$index == [llength $points] - 1 ? $net : [chain_net ${base}_$index]}]
+        set link [expr {$index == [llength $points] - 1 ? $net : [chain_net ${base}_net_$index]}]
         [$buffer findITerm X] connect $link
       }
       incr index

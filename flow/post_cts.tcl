@@ -9,6 +9,8 @@ source [file join [file dirname [info script]] displacement.tcl]
 mark_locations
 detailed_placement
 report_displacement "post-tree repair" 10.0
+source [file join [file dirname [info script]] names.tcl]
+check_names "clock tree"
 check_placement -verbose
 
 # Buffers from the repair get their supply pins.

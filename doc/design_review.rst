@@ -18,8 +18,9 @@ DR-1             high     A core reset while the peak detector is at column   Af
                           column 0, so every later profile is misaligned      with the start marker and column 0               with its column tags), ``vectors/framing``
 DR-2             high     An AXI write to core state during a core reset      Counters live in the control domain. AWREADY,    bench ``resets`` (accesses during a core
                           completes with OKAY and is lost                     WREADY and ARREADY are low during a core reset   reset and in the first cycle after it)
-DR-3             high     The stock clock tree takes 3.69 ns at the slow      Clock ports driven by clkbuf_8, a tree planned   run c1 measured the stock tree (missed).
-                          corner with derate, over the 3.5 ns cap             by stage (0.15 + 1.7 + 0.5 + 0.6 ns)             the planned tree is not built yet
+DR-3             high     The stock clock tree takes 3.69 ns at the slow      Clock ports driven by clkbuf_8, a tree planned   runs c3 to c5 build the planned tree;
+                          corner with derate, over the 3.5 ns cap             by stage (0.15 + 1.7 + 0.5 + 0.6 ns)             r2 met 3.41 ns extracted (c4), c5 3.30 ns
+                                                                                                                               at the estimate; skew 0.73 ns is open
 DR-4             medium   A raw reset of one domain clears flops that the     Raw resets reach only synchronizers. Every       bench ``resets`` (each reset in each cycle
                           other domain is sampling, so a copy mixes old,      other register resets synchronously              of an AXI transfer and each clock phase),
                           default and metastable bits                                                                          sign-off crossings on the final netlist
@@ -34,8 +35,10 @@ DR-8             medium   A 20-cycle output stall stalls the input            16
                                                                                                                                20-cycle burst per profile, no stall)
 DR-9             medium   Two history SRAMs at the west end push the pin gap  South row history, survivor, gap, row SRAM,      floorplan script and the CI floorplan check
                           and the clock root 200 um east of center            history, 1,218 um each side of the gap
-DR-10            medium   No orientation puts both clock pins and port 0      Macros are oriented by port 0, the far pins are  run p2 (macro orientation), run c1
-                          toward the band                                     reached through channels and a 40 um strip       (insertion report of the stock tree)
+DR-10            medium   No orientation puts both clock pins and port 0      Macros are oriented by port 0, the far pins are  run p2 (macro orientation), c5 (far
+                          toward the band                                     reached through channels and a 40 um strip       clock pins on the tree's own stages), r3
+                                                                                                                               (buffer chains to the far pins, no SRAM
+                                                                                                                               pin over the slew limit)
 SR-1             high     A core reset alone resets the shadow registers and  The applied bank lives in the control domain,    bench ``resets``, ``vectors/core_reset``
                           no new apply reloads them, so later profiles run    survives a core reset, and the core reloads      (configuration in force after the reset)
                           on defaults                                         from it at every profile start

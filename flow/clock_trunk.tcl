@@ -154,7 +154,7 @@ foreach gate $gates {
     $buffer setLocation {*}[centroid $pins]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect [[$gate findITerm GATE] getNet]
-    set net [odb::dbNet_create $block "[$gate getName]_enable"]
+    set net [odb::dbNet_create $block "[$gate getName]_enable_net"]
     [$buffer findITerm X] connect $net
     foreach pin $pins {
       $pin disconnect

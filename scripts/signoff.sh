@@ -13,11 +13,24 @@ failed=0
 missed=()
 mkdir -p "$LOGS"
 
+# A step of a level that did not build fails without running, so that it does not start the build
+# again. B starts from A's database, so a failed A build stops both.
+a_blocked=""
+b_blocked=""
+
 step() {
     local name=$1
     shift
     echo "=== $name"
     local start=$SECONDS
+    local blocked=$a_blocked
+    [ "${name#b_}" != "$name" ] && blocked=$b_blocked
+    if [ -n "$blocked" ]; then
+        failed=$((failed + 1))
+        missed+=("$name")
+        echo "=== $name: FAIL, not run because the level did not build"
+        return
+    fi
     if "$@" > "$LOGS/$name.log" 2>&1; then
         passed=$((passed + 1))
         echo "=== $name: pass ($((SECONDS - start)) s)"
@@ -25,6 +38,10 @@ step() {
         failed=$((failed + 1))
         missed+=("$name")
         echo "=== $name: FAIL ($((SECONDS - start)) s)"
+        case $name in
+            build) a_blocked=1; b_blocked=1 ;;
+            b_build) b_blocked=1 ;;
+        esac
     fi
     grep -E '^(FIGURE|PASS|FAIL|SKIP|SIGNOFF)' "$LOGS/$name.log" | tail -40
 }

@@ -68,7 +68,7 @@ eco-check-bad: $(ECO_START)/6_final.odb
 	done
 
 # sign-off of level camaqua_irr_b
-ECO_SIGNOFF = $(ECO_BUILD)/signoff
+ECO_SIGNOFF ?= $(ECO_BUILD)/signoff
 SIGNOFF_CORES ?= 4
 
 signoff-b: $(ECO_RESULTS)/6_final.gds

@@ -85,6 +85,7 @@ step floorplan make check-final BUILD="$BUILD"
 B_MODES="func eco/func.sdc shift eco/shift.sdc"
 step b_build make eco-final BUILD="$BUILD" ECO_BUILD="$ECO_BUILD"
 step b_moves make eco-check BUILD="$BUILD" ECO_BUILD="$ECO_BUILD"
+step b_cases make eco-check-bad BUILD="$BUILD" ECO_BUILD="$ECO_BUILD"
 step b_views make views-b BUILD="$BUILD" ECO_BUILD="$ECO_BUILD"
 step b_signoff signoff_level signoff/camaqua_irr_b.toml "$ECO_BUILD" build/signoff/camaqua_irr_b
 step b_scan scripts/scan_shift.sh "$ECO_RESULTS/6_final.v"

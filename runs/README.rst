@@ -28,6 +28,7 @@ c5     `c5_clock_tree.rst`_             clock tree     +0.075   --       --     
 r3     `r3_route.rst`_                  sign-off       +0.108   --       +0.077  0          --    337,439
 e1     `e1_eco_trial.rst`_              B sign-off     -0.258   --       +0.049  --         0     --
 rp1    `rp1_routed_repair.rst`_         routed repair  +0.174   --       +0.078  --         --    --
+r5     `r5_clean_signoff.rst`_          sign-off       +0.211   0.00     +0.045  0          0     346,670
 ====== ================================ ============== ======== ======== ======= ========== ===== ============
 
 .. _s1_synthesis.rst: s1_synthesis.rst
@@ -46,9 +47,10 @@ rp1    `rp1_routed_repair.rst`_         routed repair  +0.174   --       +0.078 
 .. _r3_route.rst: r3_route.rst
 .. _e1_eco_trial.rst: e1_eco_trial.rst
 .. _rp1_routed_repair.rst: rp1_routed_repair.rst
+.. _r5_clean_signoff.rst: r5_clean_signoff.rst
 
 Functional checks are recorded in `f1_function.rst`_ and, for the SRAM access schedule and the reset phases, in
-`f2_mutants.rst`_. ``runs/signoff.csv`` holds the figures of run r2 as
+`f2_mutants.rst`_. ``runs/signoff.csv`` holds the figures of run r5 as
 ``signoff run --record`` wrote them, and the sign-off command compares later runs against it.
 
 .. _f1_function.rst: f1_function.rst

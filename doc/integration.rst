@@ -8,8 +8,8 @@ The block is delivered in two steppings, A and B, which share the outline, the p
 tree, so the top can take either one without a change of floorplan. The ports themselves are given in the Interface
 document.
 
-Figures measured on a layout are kept in the tables headed with their run. They are from run r2, the latest routed
-run, and will be replaced by the figures of the run that is delivered. Every other number is the specification's.
+Figures measured on a layout are kept in the tables headed with their run. They are from run r5, the latest routed
+run of the A stepping, and will be replaced by the figures of the run that is delivered. Every other number is the specification's.
 
 Clocks
 ======
@@ -31,7 +31,7 @@ peak detector's and the formatter's registers are therefore balanced against the
 registers on port paths must lie within 0.5 ns of that mean, and the latest arrival at any register or SRAM clock
 pin within 3.5 ns of the port, with a skew of at most 0.6 ns.
 
-Clock arrival, run r2
+Clock arrival, run r5
 ---------------------
 
 The latest arrival and the skew come from ``scripts/clock_report.tcl`` with the views' extracted SPEF files. The mean
@@ -41,13 +41,14 @@ arrival comes from the sign-off run. Both modes give the same figures. Values ar
 Corner   ``clk`` mean  ``clk``     ``clk``     ``ctrl_clk`` mean  ``ctrl_clk``     ``ctrl_clk``
          arrival       latest      skew        arrival            latest           skew
 ======== ============= =========== =========== ================== ================ ================
-ss       2.79          3.41        0.90        2.80               3.09             0.32
-tt       1.56          1.91        0.49        1.55               1.73             0.20
-ff       1.03          1.26        0.31        1.04               1.16             0.14
+ss       3.03          3.86        1.38        2.76               3.03             0.34
+tt       1.68          2.14        0.76        1.52               1.68             0.17
+ff       1.08          1.36        0.45        1.02               1.12             0.11
 ======== ============= =========== =========== ================== ================ ================
 
-In r2 the registers on port paths lie within 0.365 ns of the mean. The 0.90 ns skew at ss misses the
-specification's 0.6 ns and stands in the pending list.
+In r5 the registers on port paths lie within 0.572 ns of the mean, and the latest arrival (3.86 ns) and the skew
+(1.38 ns) at ss miss the specification's 3.5 ns and 0.6 ns. All three stand in the pending list, and all come from
+one slow trunk net of the tree, so they are expected to change in the delivered run.
 
 Ports
 =====
@@ -74,7 +75,7 @@ Signal pins are on met2 along the south edge and on met3 along the west and east
 within the logic band between the two SRAM rows, and the clock and reset pins within 10 um of the middle of the south
 pin gap.
 
-Outline and pins, run r2
+Outline and pins, run r5
 ------------------------
 
 Coordinates are pin centres in um from the lower left corner of the outline, from the abstract LEF.
@@ -82,15 +83,15 @@ Coordinates are pin centres in um from the lower left corner of the outline, fro
 ====================================================== ====== ===== ==================================
 Item                                                   Edge   Layer Figure
 ====================================================== ====== ===== ==================================
-die                                                                 2,742.06 x 1,833.28 um (5.03 mm2)
-core                                                                2,733.78 x 1,822.40 um (4.98 mm2)
-``cand_valid``, ``cand_ready``, ``cand_data`` (114)    west   met3  y 757.9 to 1,319.5
-``point_valid``, ``point_ready``, ``point_data`` (34)  east   met3  y 567.5 to 677.6
-``clk``, ``ctrl_clk``, ``rst_n``, ``ctrl_rst_n``       south  met2  x 1,361.8 to 1,364.6
-AXI4-Lite, ``irq``, test and scan ports (125)          south  met2  x 1,244.1 to 1,498.9
+die                                                                 2,733.78 x 1,827.84 um (5.00 mm2)
+core                                                                2,725.50 x 1,816.96 um (4.95 mm2)
+``cand_valid``, ``cand_ready``, ``cand_data`` (114)    west   met3  y 853.1 to 1,312.7
+``point_valid``, ``point_ready``, ``point_data`` (34)  east   met3  y 859.9 to 942.8
+``clk``, ``ctrl_clk``, ``rst_n``, ``ctrl_rst_n``       south  met2  x 1,357.2 to 1,376.5
+AXI4-Lite, ``irq``, test and scan ports (125)          south  met2  x 1,244.1 to 1,490.6
 ====================================================== ====== ===== ==================================
 
-The outline is the one that the 46% starting utilization gave in r2. The floorplan recomputes it from the
+The outline is the one that the 46% starting utilization of the scan-mapped netlist gives at R = 1. The floorplan recomputes it from the
 synthesized area at every run, so the delivered outline is the delivered run's. The specification bounds the die at
 5,027,000 um2.
 
@@ -108,15 +109,15 @@ The block's static IR drop is measured from its met5 pins as ideal sources and i
 the typical corner, with 4 mW added for each SRAM. The top's drop to the pins adds to it, and the two shares must fit
 the chip's own budget.
 
-Power and drop, run r2
+Power and drop, run r5
 ----------------------
 
 =================================== =========================================
-Figure                              Run r2
+Figure                              Run r5
 =================================== =========================================
-power on the testbench workload     113.7 mW at tt, of which SRAMs 62.7 mW
-static IR drop                      0.6 mV (0.03%) per rail at tt
-VDD and VSS straps on met5          69 and 67
+power on the testbench workload     110.2 mW at tt, of which SRAMs 62.7 mW
+static IR drop                      0.036% per rail at tt
+VDD and VSS straps on met5          68 and 67
 =================================== =========================================
 
 Resets and modes
@@ -142,9 +143,9 @@ tester holds both resets inactive. The block has eight scan chains, which never 
 it.
 
 =========== =================================== ============== ====================
-Chain       Ports                               Clock          Length, run r2
+Chain       Ports                               Clock          Length, run r5
 =========== =================================== ============== ====================
-0 to 6      ``scan_in[6:0]``, ``scan_out[6:0]`` ``clk``        447 or 448 flops
+0 to 6      ``scan_in[6:0]``, ``scan_out[6:0]`` ``clk``        418 or 419 flops
 7           ``scan_in[7]``, ``scan_out[7]``     ``ctrl_clk``   504 flops
 =========== =================================== ============== ====================
 

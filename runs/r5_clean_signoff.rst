@@ -54,8 +54,8 @@ the clone had no locked limits beside it. It failed two checks::
 The capacitance and the tt clock-pin slew rows have left the pending list, since both now pass (clock-pin slew
 122 ps at tt).
 
-The own clock report with the views' extracted SPEF (``scripts/clock_report.tcl``, run by hand on the same database
-while the sign-off run went on) gives, in ns:
+The own clock report with the views' extracted SPEF (``scripts/clock_report.tcl``, in the run's clock step) gives,
+in ns:
 
 ======== ================ ============ ===================== =================
 Corner   clk insertion    clk skew     ctrl_clk insertion    ctrl_clk skew
@@ -91,5 +91,8 @@ Causes
 * The routed repair of this run is the one before run rp1, which reroutes detoured nets directly and takes 36
   minutes instead of 70.
 
-Not in this record: the own scripts of the run (scan flush, four-state reset simulation, hold share, floorplan
-check) and the B level, which had not finished.
+The own scripts of the run: the scan flush passes on all eight chains (418 or 419 flops in the seven core chains,
+504 in the control chain, 3,432 in all), the four-state reset simulation of the final netlist passes, hold buffers
+take 0.55% of the standard-cell area (192 buffers), and the floorplan check passes. The clock report fails on
+insertion and skew at ss and on skew at tt, with the figures above. ``make signoff`` then went on to the B steps,
+whose ECO was still running when this record was written; the B level of r5 is not part of it.

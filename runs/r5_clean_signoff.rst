@@ -8,7 +8,8 @@ their nets. After the fix (8b9fa2a) and a change that keeps ``scripts/signoff.sh
 failed (0e64dbb), the clone was pulled to 0e64dbb and ``make signoff`` ran again in the same folder. The content
 stamps left synthesis, the floorplan and placement as they were, and the flow resumed at the tree. The A level is
 therefore built and signed off from commit 0e64dbb. The B steps of the same run (the ECO, about two hours at four
-threads, and B's sign-off) were still running when this record was written, and their result is not part of it.
+threads, and B's sign-off) were stopped soon after they began, because they could not finish in the time left, so
+the run has no B result.
 
 .. image:: r5_units.png
 
@@ -94,5 +95,5 @@ Causes
 The own scripts of the run: the scan flush passes on all eight chains (418 or 419 flops in the seven core chains,
 504 in the control chain, 3,432 in all), the four-state reset simulation of the final netlist passes, hold buffers
 take 0.55% of the standard-cell area (192 buffers), and the floorplan check passes. The clock report fails on
-insertion and skew at ss and on skew at tt, with the figures above. ``make signoff`` then went on to the B steps,
-whose ECO was still running when this record was written; the B level of r5 is not part of it.
+insertion and skew at ss and on skew at tt, with the figures above. ``make signoff`` then went on to the B steps, and
+the ECO was stopped a few minutes in.

@@ -95,7 +95,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # routing
 $(STAMPS)/grt.inputs: $(RESULTS)/4_cts.odb FORCE
-	$(call digest,$(PLACE_CONFIG) flow/padding.tcl flow/global_route.tcl flow/antennas.tcl $(RESULTS)/4_cts.odb)
+	$(call digest,$(PLACE_CONFIG) flow/padding.tcl flow/global_route.tcl flow/antennas.tcl flow/trunk_layers.tcl $(RESULTS)/4_cts.odb)
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.inputs
 	$(ORFS) do-5_1_grt

@@ -9,3 +9,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
 
 # Diodes get their supply pins.
 global_connect
+
+# Trunk nets off the clock layers are reported (flow/trunk_layers.tcl).
+source [file join [file dirname [info script]] trunk_layers.tcl]
+report_trunk_layers "global route"

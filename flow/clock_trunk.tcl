@@ -272,8 +272,7 @@ set taps [build_level clock_tap $branches [expr {([llength $branches] + 15) / 16
 set quarter_inputs [build_level clock_quarter $taps [expr {([llength $taps] + 3) / 4}]]
 
 # roots
-# One root at the port drives each half of the quarters, so that no stage drives the whole climb and
-# both spans. The half nearer the port gets a second clkbuf_16 so that both halves arrive together.
+# One root at the port drives each half of the quarters (trial: the tree of run r5 with diodes).
 set halves [groups $quarter_inputs [expr {([llength $quarter_inputs] + 1) / 2}] 1e9]
 set reach {}
 foreach half $halves {
@@ -285,12 +284,14 @@ foreach half $halves {
   lappend reach $farthest
 }
 set side 0
+set root_drivers {}
 foreach half $halves {
   set net [add_buffer clock_root_$side $::trunk_cell [expr {$clock_x - 5 + 10 * $side}] 12 $clock_net]
   if {[lindex $reach $side] < 0.8 * [lindex $reach [expr {1 - $side}]]} {
     set net [add_buffer clock_root_${side}_delay $::trunk_cell [expr {$clock_x - 5 + 10 * $side}] 40 $net]
   }
   attach $half $net
+  lappend root_drivers [[[$net getFirstOutput] getInst] findITerm A]
   incr side
 }
 
@@ -386,6 +387,9 @@ proc sink_pins {inst} {
     }
     set load [$iterm getInst]
     set master [$load getMaster]
+    if {[string match *diode* [$master getName]]} {
+      continue
+    }
     if {[$master isBlock] || [$master isSequential] && ![string match *dlclkp* [$master getName]]} {
       lappend pins [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
     } else {
@@ -519,6 +523,43 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 puts "Clock trunk: [llength $quarter_inputs] quarters and [llength $taps] taps after splitting"
 
+# diodes on long trunk wires
+# Global route's antenna repair puts a diode on a net that breaks the rule and routes the net again,
+# and that second route does not keep clock nets on met3 and met4: in run r5 the root nets came back
+# with 0.9 to 1.5 mm on met1 and met2. So every load of a trunk net that lies more than 150 um from
+# its driver gets a diode beside it here, and the net is routed once, with its diode, on the clock
+# layers. A far SRAM leaf's own net is left out: with a diode it would have two sinks, and the tree
+# builder, which is handed those nets, would buffer it again.
+set diode_cell [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diodes 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^(clock_(riser|root|quarter|tap)|clock_far_.*_(feed|branch)$|control_)} \
+                                 [[$driver getInst] getName]]} {
+    continue
+  }
+  set driver_box [[$driver getInst] getBBox]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    if {abs([$box xMin] - [$driver_box xMin]) + abs([$box yMin] - [$driver_box yMin]) <= 150 * $dbu} {
+      continue
+    }
+    set diode [odb::dbInst_create $block $diode_cell clock_diode_$diodes]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    incr diodes
+  }
+}
+puts "Clock trunk: $diodes diodes at trunk loads over 150 um from their drivers"
+estimate_parasitics -placement
+
 set ::leaf_pins {}
 foreach iterm [concat $leaves $far_leaves] {
   dict set ::leaf_pins [$iterm getInst] [sink_pins [$iterm getInst]]
@@ -535,6 +576,10 @@ set tap_pins {}
 foreach iterm $taps {
   dict set tap_pins [$iterm getInst] [sink_pins [$iterm getInst]]
 }
+set root_pins {}
+foreach iterm $root_drivers {
+  dict set root_pins [$iterm getInst] [sink_pins [$iterm getInst]]
+}
 set quarter_pins {}
 foreach iterm $quarter_inputs {
   dict set quarter_pins [$iterm getInst] [sink_pins [$iterm getInst]]
@@ -549,10 +594,10 @@ estimate_parasitics -placement
 lassign [window $::leaf_pins] earliest latest
 puts [format "Clock balance: built, sinks %.3f to %.3f ns" $earliest $latest]
 
-# quarters, taps and branches
+# roots, quarters, taps and branches
 # Two rounds a level, top down. A buffer whose earliest sink lies more than the goal ahead of the
 # latest steps to a smaller cell, while its own latest sink is 0.1 ns clear of the latest.
-foreach {level pins_of} [list quarters $quarter_pins taps $tap_pins branches $branch_pins] {
+foreach {level pins_of} [list roots $root_pins quarters $quarter_pins taps $tap_pins branches $branch_pins] {
   for {set round 0} {$round < 2} {incr round} {
     set slowed {}
     dict for {inst pins} $pins_of {

@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= /usr/bin/python3
 BUILD ?= build/flow
 ECO_BUILD ?= build/flow_b
-ECO_CORES ?= 4
+ECO_CORES ?= 6
 export TMPDIR = /tmp
 export TERM ?= dumb
 

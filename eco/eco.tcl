@@ -20,6 +20,10 @@ foreach {corner rc} {slow max fast min} {
   write_spef $::env(RESULTS_DIR)/6_0_eco_$corner.spef
 }
 
+# Nets that repair creates or changes have no extracted parasitics. With placement estimates set up
+# first (the flow's layer RC, fitted to sign-off's extraction), repair estimates each such net from
+# its Steiner tree, while every untouched net keeps its extracted values from the SPEF read after the
+# estimate. Without it, trial e1's repair judged its new nets without wire (EST-0027).
 proc read_parasitics {} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_$corner.spef
@@ -29,6 +33,11 @@ proc read_parasitics {} {
 # constraints
 # The port budgets pick their reference register from the extracted arrivals, and the SDC's loads are
 # timed right only once a SPEF is read after them, so the parasitics are read on both sides of it.
+# Fill comes out first, and the incremental global route starts before the estimate is set up: the
+# other order stops repair with EST-0104 (inconsistent parasitics state).
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
 read_parasitics
 set ::clock_tree_built 1
 read_sdc eco/flow.sdc
@@ -104,27 +113,36 @@ proc far_cells {} {
 }
 
 # repair
-# Slew and capacitance are repaired with 10% to spare, since rerouted nets come out a little
-# longer than the estimate. Hold gets 20 ps past the 60 ps uncertainty, and setup is repaired only
-# where the new buffers cost it. Buffer removal is left out, because it would take A's cells away.
+# Slew and capacitance are repaired with 20% to spare, since rerouted nets come out longer than their
+# Steiner estimate. Hold gets 20 ps past the 60 ps uncertainty, and setup is repaired only where the
+# new buffers cost it. Buffer removal is left out, because it would take A's cells away.
 #
 # A resized cell in a full row can find its nearest gap over 10 um away (up to 36 um on the first
 # trial). Such a cell is put back as it was in A, kept from resizing, and the next round buffers
 # its net instead. Freeing its neighbours instead let the placer carry them up to 25 um.
-remove_fillers
-global_route -start_incremental
+#
+# Legalizing moves new buffers too: in trial e1 some that repair had put over the SRAMs went up to
+# 247 um, and their nets were never judged again. The nets of moved cells are estimated afresh, so a
+# round that leaves a slew, capacitance or hold violation after legalizing is followed by another,
+# as long as the count still falls.
+proc legal_violations {} {
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  set hold [sta::worst_slack -min]
+  puts [format "After legalizing: %d slew and %d capacitance violations, worst hold slack %.3f ns" \
+          $slews $caps $hold]
+  return [expr {$slews + $caps + ($hold < 0.0)}]
+}
+
 set reverted {}
-for {set round 1} {$round <= 3} {incr round} {
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
+for {set round 1} {$round <= 4} {incr round} {
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
   repair_timing -hold -hold_margin 0.02 -verbose
   repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -verbose
   report_eco "After repair round $round"
   legalize
   set far [far_cells]
   puts "Round $round: [llength $far] resized cells over 10 um from their place"
-  if {[llength $far] == 0} {
-    break
-  }
   foreach inst $far {
     lassign [dict get $before [$inst getName]] master orient x y
     $inst swapMaster [[ord::get_db] findMaster $master]
@@ -133,8 +151,16 @@ for {set round 1} {$round <= 3} {incr round} {
     $inst setDoNotTouch 1
     lappend reverted $inst
   }
-  legalize
+  if {[llength $far] > 0} {
+    legalize
+  }
+  set left [legal_violations]
+  if {[llength $far] == 0 && ($left == 0 || ($round > 1 && $left >= $previous))} {
+    break
+  }
+  set previous $left
 }
+report_eco "After repair"
 
 foreach inst [concat $untouchable $reverted] {
   $inst setDoNotTouch 0

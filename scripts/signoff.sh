@@ -71,8 +71,27 @@ clock_level() {
 }
 
 # level camaqua_irr
+# B's ECO needs only A's routed database, so it runs beside A's sign-off and own scripts. Its output
+# goes to a log of its own until the b_build step waits for it.
+b_build_pid=""
+b_build_log="$LOGS/b_build_background.log"
+start_b_build() {
+    [ -n "$a_blocked" ] && return
+    echo "=== b_build started beside A's sign-off"
+    (make eco-final BUILD="$BUILD" ECO_BUILD="$ECO_BUILD" > "$b_build_log" 2>&1) &
+    b_build_pid=$!
+}
+wait_b_build() {
+    [ -n "$b_build_pid" ] || { echo "FAIL: the ECO was not started"; return 1; }
+    wait "$b_build_pid"
+    local status=$?
+    cat "$b_build_log"
+    return $status
+}
+
 A_MODES="func constraints/func.sdc shift constraints/shift.sdc"
 step build make final BUILD="$BUILD"
+start_b_build
 step views make views BUILD="$BUILD"
 step signoff signoff_level signoff/camaqua_irr.toml "$BUILD" build/signoff/camaqua_irr
 step scan scripts/scan_shift.sh "$RESULTS/6_final.v"
@@ -83,7 +102,7 @@ step floorplan make check-final BUILD="$BUILD"
 
 # level camaqua_irr_b, the ECO on the routed A database
 B_MODES="func eco/func.sdc shift eco/shift.sdc"
-step b_build make eco-final BUILD="$BUILD" ECO_BUILD="$ECO_BUILD"
+step b_build wait_b_build
 step b_moves make eco-check BUILD="$BUILD" ECO_BUILD="$ECO_BUILD"
 step b_cases make eco-check-bad BUILD="$BUILD" ECO_BUILD="$ECO_BUILD"
 step b_views make views-b BUILD="$BUILD" ECO_BUILD="$ECO_BUILD"

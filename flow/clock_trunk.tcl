@@ -272,7 +272,10 @@ set taps [build_level clock_tap $branches [expr {([llength $branches] + 15) / 16
 set quarter_inputs [build_level clock_quarter $taps [expr {([llength $taps] + 3) / 4}]]
 
 # roots
-# One root at the port drives each half of the quarters (trial: the tree of run r5 with diodes).
+# One root at the port drives each half of the quarters, so that no stage drives the whole climb and
+# both spans. The half nearer the port gets a second clkbuf_16 so that both halves arrive together.
+# Four roots at the band edge, fed by a riser at the port (trial t7) or by the port net itself (t9),
+# gave no earlier latest sink at the global-route estimate, so the roots stay at the port.
 set halves [groups $quarter_inputs [expr {([llength $quarter_inputs] + 1) / 2}] 1e9]
 set reach {}
 foreach half $halves {
@@ -537,7 +540,7 @@ foreach net [$block getNets] {
     continue
   }
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^(clock_(riser|root|quarter|tap)|clock_far_.*_(feed|branch)$|control_)} \
+  if {$driver eq "NULL" || ![regexp {^(clock_(root|quarter|tap)|clock_far_.*_(feed|branch)$|control_)} \
                                  [[$driver getInst] getName]]} {
     continue
   }

@@ -2,8 +2,8 @@
 
 # Trunk nets are meant to run on met3 and met4. The report lists every net of the trunk with more than
 # 50 um of global-route guide on met1 or met2 (guide boxes longer than 20 um, so pin access is left
-# out), and warns once for the nets other than the riser's, whose climb through the pin gap may take
-# met2. Run r5's root nets had 0.9 to 1.5 mm there after antenna repair.
+# out), and warns once if there is any. Run r5's root nets had 0.9 to 1.5 mm there after antenna
+# repair.
 proc report_trunk_layers {stage} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -14,7 +14,7 @@ proc report_trunk_layers {stage} {
       continue
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(clock_(riser|root|quarter|tap|far)|control_(root|delay|spread|tap_\d+$))} \
+    if {$driver eq "NULL" || ![regexp {^(clock_(root|quarter|tap|far)|control_(root|delay|spread|tap_\d+$))} \
                                    [[$driver getInst] getName]]} {
       continue
     }
@@ -32,12 +32,10 @@ proc report_trunk_layers {stage} {
     if {$lower > 50} {
       puts [format "Trunk layers (%s): %-44s met1 %5d met2 %5d met3 %5d met4 %5d um" $stage [$net getName] \
               {*}[dict values $length]]
-      if {![string match clock_riser* [$net getName]]} {
-        lappend low [$net getName]
-      }
+      lappend low [$net getName]
     }
   }
-  puts "Trunk layers ($stage): $nets trunk nets, [llength $low] with more than 50 um of met1 or met2 besides the riser"
+  puts "Trunk layers ($stage): $nets trunk nets, [llength $low] with more than 50 um of met1 or met2"
   if {[llength $low]} {
     utl::warn FLW 922 "$stage: [llength $low] clock trunk nets run partly on met1 or met2, such as [lrange $low 0 4]"
   }

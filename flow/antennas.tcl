@@ -1,14 +1,8 @@
-# Antenna repair with margin, after the flow's own round
+# Antennas after global route: a report only
 
-# The SRAM views that the flow reads carry an antenna gate area on every input pin, so nets into the
-# macros are judged too. A ratio margin of 30% leaves room for the wires that detailed routing
-# lengthens; the flow's round before this one repairs to the bare limit.
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
-
-# Diodes get their supply pins.
-global_connect
+# Antenna repair runs after detailed routing (see flow/global_route.tcl), so that no net is routed
+# again off its layers. This counts what the global route leaves for it.
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 # Trunk nets off the clock layers are reported (flow/trunk_layers.tcl).
 source [file join [file dirname [info script]] trunk_layers.tcl]

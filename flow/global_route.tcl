@@ -14,6 +14,15 @@ set_global_routing_layer_adjustment met2 0.45
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
 
+# antennas
+# Antenna repair waits for detailed routing, where a diode is joined to its net without routing the
+# net again. At global route the repair routes a net anew after adding a diode, and that route takes
+# any layer: in run r5 and trial t8 a clock root net came back with 1.3 to 1.5 mm on met1 and met2.
+# On t8's tree, leaving it out brought the spread of the clock pins' arrivals at the global-route
+# estimate from 2.77-3.96 ns to 2.78-3.57 ns at ss (trial t10). The flow's own round (the stock
+# global route script) is skipped here, and flow/antennas.tcl only reports.
+set ::env(SKIP_ANTENNA_REPAIR) 1
+
 # repair moves
 # The stage legalizes the repair's buffers twice, and each time the longest moves are listed.
 source [file join [file dirname [info script]] displacement.tcl]

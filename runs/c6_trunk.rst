@@ -4,7 +4,7 @@ c6: the clock trunk after run r5
 
 Run r5 signed off with every clock miss on one side of the trunk: 6 trunk pins over 1.5 ns at ss, the port
 register band 0.572 ns, clk insertion 3.86 ns and skew 1.38 ns at ss. This record finds the cause in r5's
-database and compares four trunk trials (t6 to t9) on r5's placement, each built by ``make cts grt`` in a clone of
+database and compares five trunk trials (t6 to t10) on r5's placement, each built by ``make cts grt`` in a clone of
 its own whose synthesis, floorplan and placement came from r5 (commit 0e64dbb, inputs unchanged since).
 
 Cause in r5
@@ -43,7 +43,7 @@ is stored in the database (``getMinLayerForClock`` 4, ``getMaxLayerForClock`` 5)
 Trials
 ------
 
-All four trials put a ``diode_2`` beside every load of a trunk net (roots, quarters, taps, far SRAM feeds and
+All five trials put a ``diode_2`` beside every load of a trunk net (roots, quarters, taps, far SRAM feeds and
 branches, the control trunk) that lies over 150 um from its driver, so that the antenna repair finds less to do.
 The flow's global route then reports every trunk net with more than 50 um of met1 or met2
 (``flow/trunk_layers.tcl``, warning FLW-0922). Arrivals are clk register clock pins at ss_100C_1v60 in the func
@@ -61,6 +61,8 @@ t7    as t6, far SRAM leaf nets without diodes     2.64 to 3.33     not read    
 t8    two roots at the port, as r5                 2.68 to 3.21     2.772 to 3.955   7, root_1 1,298 + 505 um
 t9    four roots at the band edge, fed by the      2.64 to 3.35     2.620 to 3.907   5, no root net
       port net itself
+t10   t8's tree, global route without antenna      2.68 to 3.21     2.780 to 3.568   3, root_1 200 + 132 um
+      repair
 ===== ============================================ ================ ================ ==========================
 
 * t6: the diode on a far SRAM leaf's net gave it two sinks, and the tree builder, which is handed those nets,
@@ -79,13 +81,18 @@ t9    four roots at the band edge, fed by the      2.64 to 3.35     2.620 to 3.9
   (``global_route -start_incremental``, reconnecting each net's driver, ``set_routing_layers -signal met3-met4``,
   ``-end_incremental``) left their guides as they were; whether any net was routed again was not established.
 
+* t10 ran t8's global-route stage again with the antenna repair left out (``SKIP_ANTENNA_REPAIR``). The trunk
+  nets keep the layers of the first route: ``clock_root_1`` has 200 um of met1 and 132 um of met2 instead of 1,298
+  and 505, the quarters' inputs lie within 1.249 to 1.305 ns (t8: 1.253 to 1.540), and the clock pins' arrivals
+  spread 0.79 ns instead of 1.18 ns (1st to 99th percentile 2.883 to 3.520 ns). The global route then leaves its
+  antenna violations to the repair after detailed routing, which joins a diode to its net without routing the net
+  again.
+
 Decision
 --------
 
-t8 went into the flow (commit 28e7957) and into run r6: it gives the earliest latest sink at placement, comes
-within 0.05 ns of t9 at global route, and keeps the roots that r5 signed off on the west side. Its 7 trunk nets on
-met1 and met2 stay open, and so does the skew: neither t8 nor t9 brings the spread at the global-route estimate
-under 1.1 ns (r5: 1.55 ns). The
-balance runs at the placement estimate, and the routed trunk moves the quarters' inputs by 0.3 to 0.5 ns
-against each other. Balancing again at the global-route estimate, with the antenna repair of trunk nets moved to
-after detailed routing (where a diode needs no new route), is the next step; neither was tried here.
+t8's tree went into the flow (commit 28e7957): it gives the earliest latest sink at placement, comes within
+0.05 ns of t9 at global route, and keeps the roots that r5 signed off on the west side. With the antenna repair
+at global route, neither t8 nor t9 brings the spread at the global-route estimate under 1.1 ns (r5: 1.55 ns), so
+t10's change followed it (commit 75b4861), and run r6 builds both. The balance still runs at the placement
+estimate; balancing again at the global-route estimate was not tried.

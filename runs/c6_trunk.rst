@@ -4,7 +4,7 @@ c6: the clock trunk after run r5
 
 Run r5 signed off with every clock miss on one side of the trunk: 6 trunk pins over 1.5 ns at ss, the port
 register band 0.572 ns, clk insertion 3.86 ns and skew 1.38 ns at ss. This record finds the cause in r5's
-database and compares five trunk trials (t6 to t10) on r5's placement, each built by ``make cts grt`` in a clone of
+database and compares six trunk trials (t6 to t11) on r5's placement, each built by ``make cts grt`` in a clone of
 its own whose synthesis, floorplan and placement came from r5 (commit 0e64dbb, inputs unchanged since).
 
 Cause in r5
@@ -43,7 +43,7 @@ is stored in the database (``getMinLayerForClock`` 4, ``getMaxLayerForClock`` 5)
 Trials
 ------
 
-All five trials put a ``diode_2`` beside every load of a trunk net (roots, quarters, taps, far SRAM feeds and
+All six trials put a ``diode_2`` beside every load of a trunk net (roots, quarters, taps, far SRAM feeds and
 branches, the control trunk) that lies over 150 um from its driver, so that the antenna repair finds less to do.
 The flow's global route then reports every trunk net with more than 50 um of met1 or met2
 (``flow/trunk_layers.tcl``, warning FLW-0922). Arrivals are clk register clock pins at ss_100C_1v60 in the func
@@ -63,6 +63,10 @@ t9    four roots at the band edge, fed by the      2.64 to 3.35     2.620 to 3.9
       port net itself
 t10   t8's tree, global route without antenna      2.68 to 3.21     2.780 to 3.568   3, root_1 200 + 132 um
       repair
+t11   t9's tree, global route without antenna      2.64 to 3.35     2.620 to 3.892   3, root_0 41 + 69 um
+      repair
+r6    t8's tree on r6's own placement, global      2.72 to 3.30     2.946 to 4.125   7, root_0 621 + 801 um
+      route without antenna repair
 ===== ============================================ ================ ================ ==========================
 
 * t6: the diode on a far SRAM leaf's net gave it two sinks, and the tree builder, which is handed those nets,
@@ -88,6 +92,17 @@ t10   t8's tree, global route without antenna      2.68 to 3.21     2.780 to 3.5
   antenna violations to the repair after detailed routing, which joins a diode to its net without routing the net
   again.
 
+* The first global route alone can take a root net off the clock layers: in r6, built from the same settings
+  as t10 on a placement of its own, ``clock_root_0`` got 621 um of met1 and 801 um of met2 with no antenna repair
+  at all, and its quarters' inputs came 0.3 ns after the other half's (1.52 against 1.21 to 1.28 ns). With the
+  roots at the band edge (t9, t11) no root net left met3 and met4 in either trial, and the port net climbed on
+  met4 alone; but there the near-east group, behind its delay clkbuf_16, came 0.36 to 0.48 ns after the others,
+  which the placement estimate had not shown.
+* The balance ladder run again on t11 with global-route parasitics (a trial script, not in the flow) moved the
+  window only from 2.620-3.892 to 2.620-3.860 ns: the latest group cannot be made faster by the ladder, and the
+  earliest sinks sit under cells already at the slow end of theirs. The incremental route after it stopped with
+  GRT-0116.
+
 Decision
 --------
 
@@ -95,4 +110,6 @@ t8's tree went into the flow (commit 28e7957): it gives the earliest latest sink
 0.05 ns of t9 at global route, and keeps the roots that r5 signed off on the west side. With the antenna repair
 at global route, neither t8 nor t9 brings the spread at the global-route estimate under 1.1 ns (r5: 1.55 ns), so
 t10's change followed it (commit 75b4861), and run r6 builds both. The balance still runs at the placement
-estimate; balancing again at the global-route estimate was not tried.
+estimate. In r6 the first global route took the west root net onto met1 and met2 instead, so r6 does not show
+the effect of t10's change on its own; what would keep root nets on met3 and met4 every time is still open (roots
+at the band edge did in two trials, with a delay choice that then has to be taken from routed estimates).

@@ -30,10 +30,12 @@ e1     `e1_eco_trial.rst`_              B sign-off     -0.258   --       +0.049 
 rp1    `rp1_routed_repair.rst`_         routed repair  +0.174   --       +0.078  --         --    --
 r5     `r5_clean_signoff.rst`_          sign-off       +0.211   0.00     +0.045  0          0     346,670
 c6     `c6_trunk.rst`_                  global route   --       --       --      --         --    --
+r6     `r6_signoff.rst`_                sign-off       +0.345   0.00     +0.038  0          0     344,296
 ====== ================================ ============== ======== ======== ======= ========== ===== ============
 
 .. _s1_synthesis.rst: s1_synthesis.rst
 .. _c6_trunk.rst: c6_trunk.rst
+.. _r6_signoff.rst: r6_signoff.rst
 .. _p1_p2_placement.rst: p1_p2_placement.rst
 .. _c1_stock_clock_tree.rst: c1_stock_clock_tree.rst
 .. _s2_scan.rst: s2_scan.rst

@@ -8,7 +8,7 @@ The block is delivered in two steppings, A and B, which share the outline, the p
 tree, so the top can take either one without a change of floorplan. The ports themselves are given in the Interface
 document.
 
-Figures measured on a layout are kept in the tables headed with their run. They are from run r5, the latest routed
+Figures measured on a layout are kept in the tables headed with their run. They are from run r6, the latest routed
 run of the A stepping, and will be replaced by the figures of the run that is delivered. Every other number is the specification's.
 
 Clocks
@@ -31,24 +31,27 @@ peak detector's and the formatter's registers are therefore balanced against the
 registers on port paths must lie within 0.5 ns of that mean, and the latest arrival at any register or SRAM clock
 pin within 3.5 ns of the port, with a skew of at most 0.6 ns.
 
-Clock arrival, run r5
+Clock arrival, run r6
 ---------------------
 
-The latest arrival and the skew come from ``scripts/clock_report.tcl`` with the views' extracted SPEF files. The mean
-arrival comes from the sign-off run. Both modes give the same figures. Values are in ns.
+The latest arrival and the skew come from ``scripts/clock_report.tcl`` with the views' extracted SPEF files; both
+modes give the same figures. The mean arrival at the port registers at ss comes from the sign-off run; the other
+means were not read in r6. Values are in ns.
 
-======== ============= =========== =========== ================== ================ ================
-Corner   ``clk`` mean  ``clk``     ``clk``     ``ctrl_clk`` mean  ``ctrl_clk``     ``ctrl_clk``
-         arrival       latest      skew        arrival            latest           skew
-======== ============= =========== =========== ================== ================ ================
-ss       3.03          3.86        1.38        2.76               3.03             0.34
-tt       1.68          2.14        0.76        1.52               1.68             0.17
-ff       1.08          1.36        0.45        1.02               1.12             0.11
-======== ============= =========== =========== ================== ================ ================
+======== ============= =========== =========== ================ ================
+Corner   ``clk`` mean  ``clk``     ``clk``     ``ctrl_clk``     ``ctrl_clk``
+         arrival       latest      skew        latest           skew
+======== ============= =========== =========== ================ ================
+ss       2.99          3.69        1.23        3.22             0.31
+tt       not read      2.04        0.66        1.78             0.17
+ff       not read      1.30        0.39        1.18             0.11
+======== ============= =========== =========== ================ ================
 
-In r5 the registers on port paths lie within 0.572 ns of the mean, and the latest arrival (3.86 ns) and the skew
-(1.38 ns) at ss miss the specification's 3.5 ns and 0.6 ns. All three stand in the pending list, and all come from
-one slow trunk net of the tree, so they are expected to change in the delivered run.
+In r6 five egress registers on port paths lie 0.591 ns before the mean, and the latest arrival (3.69 ns) and the
+skew (1.23 ns) at ss miss the specification's 3.5 ns and 0.6 ns; the skew at tt (0.66 ns) misses too. The earliest
+clk pin is a far SRAM clock pin (``u_row_sram_2``), the latest a window register under the west root net, which the
+first global route took onto met1 and met2. All stand in the pending list and are expected to change in the
+delivered run.
 
 Ports
 =====
@@ -120,6 +123,8 @@ static IR drop                      0.036% per rail at tt
 VDD and VSS straps on met5          68 and 67
 =================================== =========================================
 
+Run r6 gave 109.9 mW and 0.036% on the same workload; its SRAM share was not read.
+
 Resets and modes
 ================
 
@@ -143,7 +148,7 @@ tester holds both resets inactive. The block has eight scan chains, which never 
 it.
 
 =========== =================================== ============== ====================
-Chain       Ports                               Clock          Length, run r5
+Chain       Ports                               Clock          Length, r5 and r6
 =========== =================================== ============== ====================
 0 to 6      ``scan_in[6:0]``, ``scan_out[6:0]`` ``clk``        418 or 419 flops
 7           ``scan_in[7]``, ``scan_out[7]``     ``ctrl_clk``   504 flops
@@ -186,7 +191,8 @@ The Liberty models carry no clock uncertainty and no transition limit. Written f
 constraints give the same model apart from its name, so B's Liberty differs from A's only through B's cells. The hold
 uncertainty at the ports is the one that the top's constraints set.
 
-B's figures do not exist yet. Its clock arrival is measured by ``scripts/clock_report.tcl`` on the B database with
+B's figures do not exist yet for an R = 1 database: the ECO of run r6 was still routing when that run's record
+was written. Its clock arrival is measured by ``scripts/clock_report.tcl`` on the B database with
 B's SPEF files, and its timing, power and drop by its own sign-off run.
 
 Views

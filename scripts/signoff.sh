@@ -8,6 +8,19 @@ ECO_BUILD=${ECO_BUILD:-build/flow_b}
 RESULTS=$BUILD/results/sky130hd/camaqua_irr/base
 ECO_RESULTS=$ECO_BUILD/results/sky130hd/camaqua_irr/base
 LOGS=build/signoff_logs
+# LEVELS names the levels to sign off, "a b" by default. With LEVELS=b only B's steps run on the A
+# build that is there; the build step still runs first and rebuilds only what has changed.
+LEVELS=${LEVELS:-a b}
+run_a=""
+run_b=""
+for level in $LEVELS; do
+    case $level in
+        a) run_a=1 ;;
+        b) run_b=1 ;;
+        *) echo "FAIL: unknown level $level in LEVELS (a, b)"; exit 1 ;;
+    esac
+done
+[ -n "$run_a$run_b" ] || { echo "FAIL: LEVELS names no level"; exit 1; }
 passed=0
 failed=0
 missed=()
@@ -91,26 +104,30 @@ wait_b_build() {
 
 A_MODES="func constraints/func.sdc shift constraints/shift.sdc"
 step build make final BUILD="$BUILD"
-start_b_build
-step views make views BUILD="$BUILD"
-step signoff signoff_level signoff/camaqua_irr.toml "$BUILD" build/signoff/camaqua_irr
-step scan scripts/scan_shift.sh "$RESULTS/6_final.v"
-step fourstate scripts/fourstate_reset.sh "$RESULTS/6_final.v"
-step clock clock_level camaqua_irr "$RESULTS/6_final.odb" "$A_MODES"
-step hold env HOLD_ODB="$RESULTS/6_final.odb" openroad -no_init -no_splash -exit scripts/hold_buffers.tcl
-step floorplan make check-final BUILD="$BUILD"
+[ -n "$run_b" ] && start_b_build
+if [ -n "$run_a" ]; then
+    step views make views BUILD="$BUILD"
+    step signoff signoff_level signoff/camaqua_irr.toml "$BUILD" build/signoff/camaqua_irr
+    step scan scripts/scan_shift.sh "$RESULTS/6_final.v"
+    step fourstate scripts/fourstate_reset.sh "$RESULTS/6_final.v"
+    step clock clock_level camaqua_irr "$RESULTS/6_final.odb" "$A_MODES"
+    step hold env HOLD_ODB="$RESULTS/6_final.odb" openroad -no_init -no_splash -exit scripts/hold_buffers.tcl
+    step floorplan make check-final BUILD="$BUILD"
+fi
 
 # level camaqua_irr_b, the ECO on the routed A database
 B_MODES="func eco/func.sdc shift eco/shift.sdc"
-step b_build wait_b_build
-step b_moves make eco-check BUILD="$BUILD" ECO_BUILD="$ECO_BUILD"
-step b_cases make eco-check-bad BUILD="$BUILD" ECO_BUILD="$ECO_BUILD"
-step b_views make views-b BUILD="$BUILD" ECO_BUILD="$ECO_BUILD"
-step b_signoff signoff_level signoff/camaqua_irr_b.toml "$ECO_BUILD" build/signoff/camaqua_irr_b
-step b_scan scripts/scan_shift.sh "$ECO_RESULTS/6_final.v"
-step b_fourstate scripts/fourstate_reset.sh "$ECO_RESULTS/6_final.v"
-step b_clock clock_level camaqua_irr_b "$ECO_RESULTS/6_final.odb" "$B_MODES"
-step b_hold env HOLD_ODB="$ECO_RESULTS/6_final.odb" openroad -no_init -no_splash -exit scripts/hold_buffers.tcl
+if [ -n "$run_b" ]; then
+    step b_build wait_b_build
+    step b_moves make eco-check BUILD="$BUILD" ECO_BUILD="$ECO_BUILD"
+    step b_cases make eco-check-bad BUILD="$BUILD" ECO_BUILD="$ECO_BUILD"
+    step b_views make views-b BUILD="$BUILD" ECO_BUILD="$ECO_BUILD"
+    step b_signoff signoff_level signoff/camaqua_irr_b.toml "$ECO_BUILD" build/signoff/camaqua_irr_b
+    step b_scan scripts/scan_shift.sh "$ECO_RESULTS/6_final.v"
+    step b_fourstate scripts/fourstate_reset.sh "$ECO_RESULTS/6_final.v"
+    step b_clock clock_level camaqua_irr_b "$ECO_RESULTS/6_final.odb" "$B_MODES"
+    step b_hold env HOLD_ODB="$ECO_RESULTS/6_final.odb" openroad -no_init -no_splash -exit scripts/hold_buffers.tcl
+fi
 
 if [ $failed -gt 0 ]; then
     echo "missed: ${missed[*]}"

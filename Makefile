@@ -15,7 +15,7 @@ export TMPDIR = /tmp
 export TERM ?= dumb
 RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-.PHONY: all synth floorplan global-place place cts grt route repair final views views-b signoff check-final ci-flow check-floorplan check-placement check-floorplan-bad check-scan FORCE
+.PHONY: all synth floorplan global-place place cts grt route repair final views views-b signoff release check-final ci-flow check-floorplan check-placement check-floorplan-bad check-scan FORCE
 all: place
 
 # B stepping
@@ -144,6 +144,20 @@ views-b: $(ECO_RESULTS)/6_final.gds
 # sign-off
 signoff:
 	BUILD=$(BUILD) ECO_BUILD=$(ECO_BUILD) scripts/signoff.sh
+
+# release bars
+# Both levels are judged against the release bars on the databases that make signoff built; an open
+# item fails there. Each verdict is printed, and the target fails unless both are SIGNOFF PASS.
+release:
+	@status=0; \
+	for pair in camaqua_irr:$(BUILD) camaqua_irr_b:$(ECO_BUILD); do \
+		level=$${pair%%:*}; area=$${pair#*:}; \
+		signoff run signoff/$$level.toml --release -D flow=$$area -j $(SIGNOFF_CORES) \
+			--out build/release/$$level > build/release_$$level.log 2>&1; \
+		echo "$$level: $$(tail -1 build/release_$$level.log)"; \
+		tail -1 build/release_$$level.log | grep -q '^SIGNOFF PASS$$' || status=1; \
+	done; \
+	exit $$status
 
 # scan
 # The chains exist only from global placement on, so the shift check reads a netlist of the placed database.

@@ -272,10 +272,15 @@ set taps [build_level clock_tap $branches [expr {([llength $branches] + 15) / 16
 set quarter_inputs [build_level clock_quarter $taps [expr {([llength $taps] + 3) / 4}]]
 
 # roots
-# One root at the port drives each half of the quarters, so that no stage drives the whole climb and
-# both spans. The half nearer the port gets a second clkbuf_16 so that both halves arrive together.
-# Four roots at the band edge, fed by a riser at the port (trial t7) or by the port net itself (t9),
-# gave no earlier latest sink at the global-route estimate, so the roots stay at the port.
+# One root drives each half of the quarters, so that no stage drives both spans. The half nearer the
+# port gets a second clkbuf_16 so that both halves arrive together.
+# The roots stand at the band's south edge above the port, and the port net climbs the south pin gap
+# to them. Placed at the port (runs r5 and r6), each root net had to leave the pin strip below the
+# south SRAMs, and the global route of r6 took the west one 621 um along the die edge on met1 and
+# 641 um up the 60 um channel between the two western SRAMs on met2, with set_routing_layers -clock
+# met3-met4 in force (run c6). From the band edge both root nets start above the SRAMs: on r6's
+# placement that halved the west root net's met1 and met2 and brought the latest clock pin 0.40 ns
+# earlier at the global-route estimate, for 0.19 ns more at the placement estimate (trial t13, run c7).
 set halves [groups $quarter_inputs [expr {([llength $quarter_inputs] + 1) / 2}] 1e9]
 set reach {}
 foreach half $halves {
@@ -289,9 +294,10 @@ foreach half $halves {
 set side 0
 set root_drivers {}
 foreach half $halves {
-  set net [add_buffer clock_root_$side $::trunk_cell [expr {$clock_x - 5 + 10 * $side}] 12 $clock_net]
+  set root_x [expr {$clock_x - 5 + 10 * $side}]
+  set net [add_buffer clock_root_$side $::trunk_cell $root_x [expr {$band_y0 + 10}] $clock_net]
   if {[lindex $reach $side] < 0.8 * [lindex $reach [expr {1 - $side}]]} {
-    set net [add_buffer clock_root_${side}_delay $::trunk_cell [expr {$clock_x - 5 + 10 * $side}] 40 $net]
+    set net [add_buffer clock_root_${side}_delay $::trunk_cell $root_x [expr {$band_y0 + 40}] $net]
   }
   attach $half $net
   lappend root_drivers [[[$net getFirstOutput] getInst] findITerm A]

@@ -31,11 +31,13 @@ rp1    `rp1_routed_repair.rst`_         routed repair  +0.174   --       +0.078 
 r5     `r5_clean_signoff.rst`_          sign-off       +0.211   0.00     +0.045  0          0     346,670
 c6     `c6_trunk.rst`_                  global route   --       --       --      --         --    --
 r6     `r6_signoff.rst`_                sign-off       +0.345   0.00     +0.038  0          0     344,296
+c7     `c7_root_layers.rst`_            global route   --       --       --      --         --    --
 ====== ================================ ============== ======== ======== ======= ========== ===== ============
 
 .. _s1_synthesis.rst: s1_synthesis.rst
 .. _c6_trunk.rst: c6_trunk.rst
 .. _r6_signoff.rst: r6_signoff.rst
+.. _c7_root_layers.rst: c7_root_layers.rst
 .. _p1_p2_placement.rst: p1_p2_placement.rst
 .. _c1_stock_clock_tree.rst: c1_stock_clock_tree.rst
 .. _s2_scan.rst: s2_scan.rst
@@ -54,7 +56,7 @@ r6     `r6_signoff.rst`_                sign-off       +0.345   0.00     +0.038 
 .. _r5_clean_signoff.rst: r5_clean_signoff.rst
 
 Functional checks are recorded in `f1_function.rst`_ and, for the SRAM access schedule and the reset phases, in
-`f2_mutants.rst`_. ``runs/signoff.csv`` holds the figures of run r5 as
+`f2_mutants.rst`_. ``runs/signoff.csv`` holds the figures of run r6 as
 ``signoff run --record`` wrote them, and the sign-off command compares later runs against it.
 
 .. _f1_function.rst: f1_function.rst

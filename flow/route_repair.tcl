@@ -95,9 +95,11 @@ remove_fillers
 
 # repair rounds
 # A round reroutes the detoured nets, repairs the rest, reroutes what changed and extracts again.
-# A second round repairs what that extraction still finds, now on direct routes.
+# Later rounds repair what that extraction still finds, as long as the count of violations falls,
+# up to three rounds.
 set loose_diodes {}
-for {set round 1} {$round <= 2} {incr round} {
+set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
 
   # detoured nets
@@ -105,9 +107,13 @@ for {set round 1} {$round <= 2} {incr round} {
   # repair then hung dozens of diodes on each. Repair buffers along the straight Steiner tree and
   # leaves such a net, whose wire alone breaks the slew limit. We take off its diodes and its wire,
   # so that it is routed again directly, and keep repair off it for this round.
+  # That happens in the first round only. In run r6 the router routed two register-file nets the
+  # long way again (606 and 889 um for pins 193 and 276 um apart), the second round took them out of
+  # repair once more, and both ended with pins up to 1.99 ns and their drivers over the capacitance
+  # limit. From the second round on, repair buffers such a net like any other (trial t12, run rp2).
   set rerouted [dict create]
   set diodes 0
-  dict for {name net} [violating_nets] {
+  dict for {name net} [expr {$round == 1 ? [violating_nets] : {}}] {
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
@@ -195,9 +201,11 @@ for {set round 1} {$round <= 2} {incr round} {
 
   extract_corners 5_4_repair
   report_repair "After round $round"
-  if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+  set left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$left == 0 || $left >= $violations} {
     break
   }
+  set violations $left
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_repair_antennas.log
 

@@ -32,12 +32,14 @@ r5     `r5_clean_signoff.rst`_          sign-off       +0.211   0.00     +0.045 
 c6     `c6_trunk.rst`_                  global route   --       --       --      --         --    --
 r6     `r6_signoff.rst`_                sign-off       +0.345   0.00     +0.038  0          0     344,296
 c7     `c7_root_layers.rst`_            global route   --       --       --      --         --    --
+rp2    `rp2_detoured_nets.rst`_         routed repair  +0.34    --       +0.06   --         --    --
 ====== ================================ ============== ======== ======== ======= ========== ===== ============
 
 .. _s1_synthesis.rst: s1_synthesis.rst
 .. _c6_trunk.rst: c6_trunk.rst
 .. _r6_signoff.rst: r6_signoff.rst
 .. _c7_root_layers.rst: c7_root_layers.rst
+.. _rp2_detoured_nets.rst: rp2_detoured_nets.rst
 .. _p1_p2_placement.rst: p1_p2_placement.rst
 .. _c1_stock_clock_tree.rst: c1_stock_clock_tree.rst
 .. _s2_scan.rst: s2_scan.rst

@@ -296,7 +296,10 @@ module camaqua_irr_tb;
     forever begin
       next_cycle();
       settle();
-      if (core_quiet()) begin
+      // Before the first core reset the outputs hold whatever state the flops powered up in, which no
+      // requirement sets: the gate simulation of the B netlist from random flop values failed here at
+      // cycle 1 with rst_n not yet asserted. The check starts with the first reset.
+      if (core_quiet() && core_reset_count > 0) begin
         if (cand_ready !== 1'b0)
           fail("cand_ready is high while the core is in reset");
         if (point_valid !== 1'b0)

@@ -191,9 +191,25 @@ The Liberty models carry no clock uncertainty and no transition limit. Written f
 constraints give the same model apart from its name, so B's Liberty differs from A's only through B's cells. The hold
 uncertainty at the ports is the one that the top's constraints set.
 
-B's figures do not exist yet for an R = 1 database: the ECO of run r6 was still routing when that run's record
-was written. Its clock arrival is measured by ``scripts/clock_report.tcl`` on the B database with
-B's SPEF files, and its timing, power and drop by its own sign-off run.
+B, run e2
+---------
+
+Run e2 is the ECO on run r6's A database. Its clock arrival comes from ``scripts/clock_report.tcl`` with B's own
+extracted SPEF files (both modes give the same figures), the mean at ss from its sign-off run. Values are in ns.
+
+======== ============= =========== =========== ================ ================
+Corner   ``clk`` mean  ``clk``     ``clk``     ``ctrl_clk``     ``ctrl_clk``
+         arrival       latest      skew        latest           skew
+======== ============= =========== =========== ================ ================
+ss       2.97          3.67        1.23        3.21             0.30
+tt       not read      2.03        0.66        1.78             0.17
+ff       not read      1.30        0.40        1.18             0.11
+======== ============= =========== =========== ================ ================
+
+The tree is A's, so B's arrivals lie within 0.03 ns of A's and miss the same targets. B's power on the workload is
+110.1 mW (A 109.9 mW) and its IR drop 0.036% per rail, as A's. The ECO added 109 buffers and 320 antenna diodes,
+resized 657 cells and moved 256 by at most 8.62 um; pins, pin order, outline, clock tree, logic and the grid's met5
+and via4 are unchanged, and B's abstract LEF is A's line for line (compared on the two views of r6 and e2).
 
 Views
 =====

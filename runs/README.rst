@@ -33,6 +33,8 @@ c6     `c6_trunk.rst`_                  global route   --       --       --     
 r6     `r6_signoff.rst`_                sign-off       +0.345   0.00     +0.038  0          0     344,296
 c7     `c7_root_layers.rst`_            global route   --       --       --      --         --    --
 rp2    `rp2_detoured_nets.rst`_         routed repair  +0.34    --       +0.06   --         --    --
+e2     `e2_eco.rst`_                    B sign-off     +0.407   0.00     +0.019  --         0     348,611
+v1     `v1_release.rst`_                release bars   --       --       --      --         --    --
 ====== ================================ ============== ======== ======== ======= ========== ===== ============
 
 .. _s1_synthesis.rst: s1_synthesis.rst
@@ -40,6 +42,8 @@ rp2    `rp2_detoured_nets.rst`_         routed repair  +0.34    --       +0.06  
 .. _r6_signoff.rst: r6_signoff.rst
 .. _c7_root_layers.rst: c7_root_layers.rst
 .. _rp2_detoured_nets.rst: rp2_detoured_nets.rst
+.. _e2_eco.rst: e2_eco.rst
+.. _v1_release.rst: v1_release.rst
 .. _p1_p2_placement.rst: p1_p2_placement.rst
 .. _c1_stock_clock_tree.rst: c1_stock_clock_tree.rst
 .. _s2_scan.rst: s2_scan.rst
@@ -58,7 +62,7 @@ rp2    `rp2_detoured_nets.rst`_         routed repair  +0.34    --       +0.06  
 .. _r5_clean_signoff.rst: r5_clean_signoff.rst
 
 Functional checks are recorded in `f1_function.rst`_ and, for the SRAM access schedule and the reset phases, in
-`f2_mutants.rst`_. ``runs/signoff.csv`` holds the figures of run r6 as
+`f2_mutants.rst`_. ``runs/signoff.csv`` holds the figures of runs r6 (A) and e2 (B) as
 ``signoff run --record`` wrote them, and the sign-off command compares later runs against it.
 
 .. _f1_function.rst: f1_function.rst

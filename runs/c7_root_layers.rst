@@ -75,12 +75,35 @@ with met4 as the top routing layer, ``set_routing_layers -clock met3-met4`` is n
 clock nets it is kept, but the requirements keep signals on met1 to met4 (met5 is the grid's), so that is not an
 option. CUGR keeps the layers but does not route the block.
 
+t13 routed
+==========
+
+t13 then ran ``make route`` in the same folder (eight threads, 129 minutes with the flow's antenna rounds after
+detailed routing; no repair on the routed database). Its routed database was extracted at the three corners with
+the kit's maximum, nominal and minimum rules and the cut resistances that the routed repair sets (a trial script),
+and ``scripts/clock_report.tcl`` read it in the func mode. r6's figures are those of its final database with the
+views' SPEF files (run r6). Values in ns.
+
+========== ======================== ========================
+Corner     r6 clk insertion / skew  t13 clk insertion / skew
+========== ======================== ========================
+ss         3.690 / 1.228            3.302 / 0.741
+tt         2.044 / 0.659            1.824 / 0.395
+ff         1.302 / 0.389            1.178 / 0.238
+========== ======================== ========================
+
+``ctrl_clk`` reads 2.935 / 0.323 ns at ss (r6 3.224 / 0.309). The latest clk pin is now an egress register
+(``u_egress/g_entry[5].value[0]``), the earliest a capture register of row SRAM 0. With the roots at the band edge
+insertion meets 3.5 ns and the tt skew meets 0.6 ns; the ss skew (0.741 ns) still misses. These figures come before
+the routed repair and the fill, and sign-off's port register band was not read on t13.
+
 Decision
 ========
 
 t13's roots go into the flow (``flow/clock_trunk.tcl``) for the next run: on r6's placement they take the latest
-clock pin 0.40 ns earlier at the global-route estimate and halve the west root net's met1 and met2. No routed run
-has been made with them: the A figures in the README remain those of run r6, whose database the B ECO uses. The
+clock pin 0.40 ns earlier at the global-route estimate, halve the west root net's met1 and met2, and after detailed
+routing bring clk insertion from 3.69 to 3.30 ns and skew from 1.23 to 0.74 ns at ss. No ``make signoff`` has been
+run with them: the A figures in the README remain those of run r6, whose database the B ECO uses. The
 root nets still leave met3 and met4 in places, and the spread at the global-route estimate (1.03 ns) is still
 over the 0.6 ns skew limit by more than the 0.44 ns that the estimate reads high; the west half of r6's tree alone
 spread 0.67 ns at sign-off (run c6). What would keep every trunk net on met3 and met4 within met1 to met4 is still

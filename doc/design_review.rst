@@ -21,7 +21,9 @@ DR-2             high     An AXI write to core state during a core reset      Co
 DR-3             high     The stock clock tree takes 3.69 ns at the slow      Clock ports driven by clkbuf_8, a tree planned   runs c3 to c5 build the planned tree;
                           corner with derate, over the 3.5 ns cap             by stage (0.15 + 1.7 + 0.5 + 0.6 ns)             r2 met 3.41 ns extracted (c4), c5 3.30 ns
                                                                                                                                at the estimate; r6 3.69 ns and skew 1.23
-                                                                                                                               ns extracted, both open (run c6)
+                                                                                                                               ns extracted, both open (run c6); roots at
+                                                                                                                               the band edge 3.30 ns and 0.74 ns, routed
+                                                                                                                               before repair (run c7)
 DR-4             medium   A raw reset of one domain clears flops that the     Raw resets reach only synchronizers. Every       bench ``resets`` (each reset in each cycle
                           other domain is sampling, so a copy mixes old,      other register resets synchronously              of an AXI transfer and each clock phase),
                           default and metastable bits                                                                          sign-off crossings on the final netlist

@@ -35,6 +35,7 @@ c7     `c7_root_layers.rst`_            global route   --       --       --     
 rp2    `rp2_detoured_nets.rst`_         routed repair  +0.34    --       +0.06   --         --    --
 e2     `e2_eco.rst`_                    B sign-off     +0.407   0.00     +0.019  --         0     348,611
 v1     `v1_release.rst`_                release bars   --       --       --      --         --    --
+c8     `c8_root_halves.rst`_            global route   --       --       --      --         --    --
 ====== ================================ ============== ======== ======== ======= ========== ===== ============
 
 .. _s1_synthesis.rst: s1_synthesis.rst
@@ -44,6 +45,7 @@ v1     `v1_release.rst`_                release bars   --       --       --     
 .. _rp2_detoured_nets.rst: rp2_detoured_nets.rst
 .. _e2_eco.rst: e2_eco.rst
 .. _v1_release.rst: v1_release.rst
+.. _c8_root_halves.rst: c8_root_halves.rst
 .. _p1_p2_placement.rst: p1_p2_placement.rst
 .. _c1_stock_clock_tree.rst: c1_stock_clock_tree.rst
 .. _s2_scan.rst: s2_scan.rst

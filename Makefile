@@ -122,11 +122,14 @@ $(RESULTS)/5_route.odb: $(STAMPS)/repair.inputs
 repair: $(RESULTS)/5_route.odb
 
 # fill, final report and GDS
+# The fill step (a copy, with no metal fill in this flow) ends with flow/final_antennas.tcl, which
+# repeats the antenna rounds on the repaired database while nets remain.
 $(STAMPS)/final.inputs: $(RESULTS)/5_route.odb FORCE
-	$(call digest,$(PLACE_CONFIG) $(RESULTS)/5_route.odb)
+	$(call digest,$(PLACE_CONFIG) flow/final_antennas.tcl $(RESULTS)/5_route.odb)
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final.inputs
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	POST_DENSITY_FILL_TCL=$(CURDIR)/flow/final_antennas.tcl $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
+		do-6_report do-gds
 
 final: $(RESULTS)/6_final.gds
 

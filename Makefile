@@ -122,14 +122,17 @@ $(RESULTS)/5_route.odb: $(STAMPS)/repair.inputs
 repair: $(RESULTS)/5_route.odb
 
 # fill, final report and GDS
-# The fill step (a copy, with no metal fill in this flow) ends with flow/final_antennas.tcl, which
-# repeats the antenna rounds on the repaired database while nets remain.
+# The fill step (a copy, with no metal fill in this flow) ends with flow/final_eco.tcl, which balances
+# the clock on the repaired database and repeats the antenna rounds while nets remain. It keeps the
+# flow's variables (KEEP_VARS), since it routes and places again.
+FINAL_ECO = flow/final_eco.tcl flow/clock_balance_routed.tcl flow/displacement.tcl flow/padding.tcl
+
 $(STAMPS)/final.inputs: $(RESULTS)/5_route.odb FORCE
-	$(call digest,$(PLACE_CONFIG) flow/final_antennas.tcl $(RESULTS)/5_route.odb)
+	$(call digest,$(PLACE_CONFIG) $(FINAL_ECO) $(RESULTS)/5_route.odb)
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final.inputs
-	POST_DENSITY_FILL_TCL=$(CURDIR)/flow/final_antennas.tcl $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
-		do-6_report do-gds
+	KEEP_VARS=1 POST_DENSITY_FILL_TCL=$(CURDIR)/flow/final_eco.tcl $(ORFS) do-6_1_fill
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 final: $(RESULTS)/6_final.gds
 

@@ -1,0 +1,78 @@
+# Clock balance and antenna rounds on the repaired database, run as POST_DENSITY_FILL_TCL of the
+# final stage
+
+source [file join [file dirname [info script]] displacement.tcl]
+source [file join [file dirname [info script]] clock_balance_routed.tcl]
+set block [ord::get_db_block]
+
+# antennas
+# The routed repair ends its antenna rounds after three. In run r7 that left one net, u_trellis/net8435:
+# 180 um of met3 from a buf_8 into the B pin of a nand2_1, ratio 676.56 against 400 at sign-off, with
+# the counts of its last rounds at 24, 3 and 1 nets. The rounds are repeated here while nets remain,
+# at most five, and the antenna check of sign-off judges what is left.
+set antennas [check_antennas]
+puts "Antenna nets on the repaired database: $antennas"
+
+if {[dict size $balanced] > 0 || $antennas > 0} {
+  # The incremental global route gives the detailed router and repair_antennas the routes of the
+  # loaded database, as in the B stepping's ECO (eco/eco.tcl), with the flow's routing layers. Fill
+  # comes out first, so that the wider delay buffers and the diodes find room.
+  remove_fillers
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+
+  # legalize the stepped branches
+  mark_locations
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $balanced [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  source [file join [file dirname [info script]] padding.tcl]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  report_displacement "clock balance" 10.0
+
+  # reroute their nets
+  set rerouted 0
+  dict for {name master} $balanced {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
+    }
+  }
+  puts "Clock balance: $rerouted nets routed again"
+  pin_access
+  global_route -end_incremental -allow_congestion
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_final_eco_drc.rpt -verbose 1]
+  detailed_route {*}$route_args
+
+  set rounds 0
+  set antennas [check_antennas]
+  while {$antennas > 0 && $rounds < 5} {
+    repair_antennas -ratio_margin 30
+    detailed_route {*}$route_args
+    incr rounds
+    set antennas [check_antennas]
+    puts "Antenna nets after round $rounds: $antennas"
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_antennas.log
+if {$antennas > 0} {
+  puts "\[WARNING FLW-0923\] final stage: $antennas antenna nets left, see $::env(REPORTS_DIR)/6_0_antennas.log"
+}

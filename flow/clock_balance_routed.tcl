@@ -16,8 +16,9 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_repair_$corner.spef
 }
 set_propagated_clock [all_clocks]
-# The history SRAMs' unused clock pins are tied low and have no arrival.
-set clock_sinks [all_registers -clock [get_clocks clk] -clock_pins]
+# The history SRAMs' unused clock pins are tied low and have no arrival. ORFS sources this file
+# inside a procedure, so the list that clock_window reads is global.
+set ::clock_sinks [all_registers -clock [get_clocks clk] -clock_pins]
 
 proc clock_window {} {
   set earliest 1e30

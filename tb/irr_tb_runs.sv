@@ -597,9 +597,11 @@
 
   // core resets in each phase of a profile
   // Profile A is cut in its input, in the trellis after its last column, at its first point, in
-  // mid-traceback, at its last point, in the idle gap after it, or while the next profile B
-  // enters during its traceback. Profile C follows in the first cycle after the reset and must
-  // come out whole, numbered 0. The schedule monitor checks every SRAM access on the way.
+  // mid-traceback, at its last point, in the idle gap after it, while the next profile B enters
+  // during its traceback, or in traceback with point_ready held low from its first point until
+  // after the release, so that the output FIFO is full when the reset asserts. Profile C follows
+  // in the first cycle after the reset and must come out whole, numbered 0. The schedule monitor
+  // checks every SRAM access on the way.
   task automatic phase_reset(input int phase);
     int first_points;
     case (phase)
@@ -627,7 +629,14 @@
         wait_drained(4000);
         wait_cycles(6);
       end
-      default: wait (stream_id == 801 + 4 * phase && stream_column >= 6);
+      7: wait (stream_id == 801 + 4 * phase && stream_column >= 6);
+      default: begin
+        wait (stream_id == 800 + 4 * phase && stream_column == 1023);
+        arm_burst(64, 0);
+        first_points = first_point_edges.size();
+        wait (first_point_edges.size() > first_points);
+        wait_cycles(32);
+      end
     endcase
     $display("reset phase %0d: cycle %0d, profile %0d column %0d taken, %0d points expected", phase, edge_count,
              stream_id, stream_column, expect_queue.size());
@@ -638,7 +647,7 @@
     bit intact;
     pulse_reset(1'b1, 1'b1, 8, 0);
     axi_write(REG_CTRL, CTRL_ENABLE);
-    for (int phase = 0; phase < 8; phase++) begin
+    for (int phase = 0; phase < 9; phase++) begin
       int id = 800 + 4 * phase;
 
       // odd phases cut a profile of odd parity

@@ -97,3 +97,68 @@ capture register outside its load cycle is column 1023, and that only for the sl
 column. A probe in a copy of ``irr_history`` confirmed this over all ten runs: the register was used 505 to 23,515
 times per run in its load cycle and otherwise only at column 1023. The reload of that register is therefore
 redundant for every consumer, and the mutant remains a survivor within the bars.
+
+Survivor 92
+===========
+
+The mutants check later reported a second survivor, in the control draw::
+
+    PASS  mutants      2 of 2 items passed, 211 s
+            note: survivor 92 (control): rtl/irr_egress.sv:55: '!reset' stuck at 1 in
+                  '!reset & (count_next != 5'd0)', in the logic of u_egress.point_valid
+
+The mutant lets ``point_valid`` follow ``count_next != 0`` while the synchronous ``reset`` is high. The term can only
+matter on an edge where ``reset`` is high and ``core_reset_async_n`` is already high, because the asynchronous clear
+holds ``point_valid`` low otherwise. In func mode these are the two edges after the synchronizer releases, and with
+``test_mode`` = 1 the two edges after ``rst_n`` rises. By then ``reset`` has been high on an earlier edge, which
+cleared the FIFO count and the traceback's ``data_valid`` (the push), and ``point_valid`` has been low since the
+assertion, so nothing pops. ``count_next`` is therefore 0 on both edges and the mutated term never changes
+``point_valid``. In func mode this holds for any ``rst_n`` pulse that spans a rising ``clk`` edge. With
+``test_mode`` = 1 the window opens as soon as ``rst_n`` rises, and the pulse must span three rising edges. The
+specification's minimum of 8 cycles covers both. The state before the first reset, which no requirement sets, is the
+only other place where the window opens.
+
+No bench run had reset the core with more than one point in the output FIFO, so ``reset_phases`` gained a ninth
+phase. The core is reset in traceback with ``point_ready`` held low from the first point until after the release, so
+the FIFO is full when the reset asserts, and the next profile must still come out whole. On a copy of the RTL in which
+the FIFO count keeps its top bit through a reset, the ten runs of the old bench pass and the new phase fails with
+``point 4bef3010 (seq 1 column 1007 state 2 row 3010) arrived with none expected``. Survivor 92 passes the new phase,
+as the reasoning above predicts.
+
+A probe in a copy of ``irr_egress`` under ``build/`` (not committed) counted every edge with ``reset`` and
+``core_reset_async_n`` both high after the first reset, and on those edges any nonzero count, push or pop. It also
+recorded the FIFO count and ``point_ready`` at each assertion of ``core_reset_async_n``. We built it with the bench
+check's Verilator options and ran the ten runs of ``design.json`` at 12 ns with the new bench, then again with a copy
+of the bench that sets ``test_mode`` = 1. A further copy set the length of the ninth phase's reset by a plusarg.
+
+=================================================================== ============ ============================
+Runs                                                                Window edges Edges with a nonzero count,
+                                                                                 push or pop
+=================================================================== ============ ============================
+ten runs, func, 8-cycle resets                                      146          0
+ten runs, ``test_mode`` = 1, 8-cycle resets                         146          0
+``reset_phases``, func, ninth reset 1, 2 or 3 cycles                20 each      0
+``reset_phases``, ``test_mode`` = 1, ninth reset 3 cycles           20           0
+``reset_phases``, ``test_mode`` = 1, ninth reset 2 cycles           20           1
+=================================================================== ============ ============================
+
+In the ten runs the FIFO held points at 9 assertions, and at the ninth phase's it held 16 with ``point_ready`` low.
+
+Only the 2-cycle reset in ``test_mode``, which is shorter than the specification allows, gives the mutant a nonzero
+``count_next``. A 1-cycle reset in ``test_mode`` fails the bench at the ninth phase, with ``cand_ready is high while
+the core is in reset``, before its window opens. Every other run in the table ends with ``BENCH PASS``. The
+survivor is therefore not observable under any stimulus that the specification allows, and it remains within the
+bars. The bench still holds ``test_mode`` at 0, and resets shorter than 8 cycles are not run.
+
+``signoff run signoff/camaqua_irr.toml --only bench,coverage,mutants`` with the new phase::
+
+    PASS  bench        14 of 14 items passed, 166 s
+    PASS  coverage     3 of 3 items passed, 168 s
+    PASS  mutants      2 of 2 items passed, 269 s
+            note: survivor 9 (all): rtl/irr_sram_512x32.sv:35: u_hist_sram_1.enable stuck at 1 in
+                  'enable & !write_enable', in the logic of u_hist_sram_1.read_pending
+            note: survivor 92 (control): rtl/irr_egress.sv:55: '!reset' stuck at 1 in
+                  '!reset & (count_next != 5'd0)', in the logic of u_egress.point_valid
+
+The draws stay at 29 of 30 and 19 of 20, coverage at 628 of 628 lines and 220 of 223 branches, and the ten runs take
+6.5 s together.

@@ -53,7 +53,10 @@ if {[dict size $balanced] > 0 || $antennas > 0} {
     }
   }
   puts "Clock balance: $rerouted nets routed again"
-  pin_access
+
+  # No pin_access here: it gives the detailed router new access points on every instance, and the
+  # router then takes the untouched wires as broken. After it, the first pass of this stage on run
+  # r7's database found 27,471 violations for 9 rerouted nets.
   global_route -end_incremental -allow_congestion
   set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_final_eco_drc.rpt -verbose 1]
   detailed_route {*}$route_args

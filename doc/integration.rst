@@ -8,8 +8,8 @@ The block is delivered in two steppings, A and B, which share the outline, the p
 tree, so the top can take either one without a change of floorplan. The ports themselves are given in the Interface
 document.
 
-Figures measured on a layout are kept in the tables headed with their run. They are from run r6, the latest routed
-run of the A stepping, and will be replaced by the figures of the run that is delivered. Every other number is the specification's.
+Figures measured on a layout are kept in the tables headed with their run. The A figures are from run r7a, the
+signed-off A database, and every other number is the specification's.
 
 Clocks
 ======
@@ -31,27 +31,24 @@ peak detector's and the formatter's registers are therefore balanced against the
 registers on port paths must lie within 0.5 ns of that mean, and the latest arrival at any register or SRAM clock
 pin within 3.5 ns of the port, with a skew of at most 0.6 ns.
 
-Clock arrival, run r6
----------------------
+Clock arrival, run r7a
+----------------------
 
-The latest arrival and the skew come from ``scripts/clock_report.tcl`` with the views' extracted SPEF files; both
-modes give the same figures. The mean arrival at the port registers at ss comes from the sign-off run; the other
-means were not read in r6. Values are in ns.
+The latest arrival and the skew come from ``scripts/clock_report.tcl`` with the views' extracted SPEF files, and
+the mean arrival at the port registers from the sign-off run; both modes give the same figures. Values are in ns.
 
 ======== ============= =========== =========== ================ ================
 Corner   ``clk`` mean  ``clk``     ``clk``     ``ctrl_clk``     ``ctrl_clk``
          arrival       latest      skew        latest           skew
 ======== ============= =========== =========== ================ ================
-ss       2.99          3.69        1.23        3.22             0.31
-tt       not read      2.04        0.66        1.78             0.17
-ff       not read      1.30        0.39        1.18             0.11
+ss       2.87          3.27        0.56        3.28             0.31
+tt       1.59          1.82        0.36        1.82             0.18
+ff       1.03          1.19        0.24        1.21             0.12
 ======== ============= =========== =========== ================ ================
 
-In r6 five egress registers on port paths lie 0.591 ns before the mean, and the latest arrival (3.69 ns) and the
-skew (1.23 ns) at ss miss the specification's 3.5 ns and 0.6 ns; the skew at tt (0.66 ns) misses too. The earliest
-clk pin is a far SRAM clock pin (``u_row_sram_2``), the latest a window register under the west root net, which the
-first global route took onto met1 and met2. All stand in the pending list and are expected to change in the
-delivered run.
+Every port register lies within 0.23 ns of the mean at ss (0.5 ns allowed). The final stage balanced the clock on the
+routed database by turning six branch buffers into clock delay buffers, which took the skew at ss from 0.74 to
+0.56 ns.
 
 Ports
 =====
@@ -81,7 +78,8 @@ pin gap.
 Outline and pins, run r5
 ------------------------
 
-Coordinates are pin centres in um from the lower left corner of the outline, from the abstract LEF.
+Coordinates are pin centres in um from the lower left corner of the outline, from the abstract LEF. The abstract LEF
+of run r7a is that of run r6 byte for byte.
 
 ====================================================== ====== ===== ==================================
 Item                                                   Edge   Layer Figure
@@ -112,18 +110,16 @@ The block's static IR drop is measured from its met5 pins as ideal sources and i
 the typical corner, with 4 mW added for each SRAM. The top's drop to the pins adds to it, and the two shares must fit
 the chip's own budget.
 
-Power and drop, run r5
-----------------------
+Power and drop, run r7a
+-----------------------
 
 =================================== =========================================
-Figure                              Run r5
+Figure                              Run r7a
 =================================== =========================================
-power on the testbench workload     110.2 mW at tt, of which SRAMs 62.7 mW
-static IR drop                      0.036% per rail at tt
+power on the testbench workload     110.0 mW at tt, of which SRAMs 62.7 mW
+static IR drop                      0.0355% per rail at tt
 VDD and VSS straps on met5          68 and 67
 =================================== =========================================
-
-Run r6 gave 109.9 mW and 0.036% on the same workload; its SRAM share was not read.
 
 Resets and modes
 ================
@@ -148,7 +144,7 @@ tester holds both resets inactive. The block has eight scan chains, which never 
 it.
 
 =========== =================================== ============== ====================
-Chain       Ports                               Clock          Length, r5 and r6
+Chain       Ports                               Clock          Length, r5 to r7a
 =========== =================================== ============== ====================
 0 to 6      ``scan_in[6:0]``, ``scan_out[6:0]`` ``clk``        418 or 419 flops
 7           ``scan_in[7]``, ``scan_out[7]``     ``ctrl_clk``   504 flops
@@ -194,8 +190,10 @@ uncertainty at the ports is the one that the top's constraints set.
 B, run e2
 ---------
 
-Run e2 is the ECO on run r6's A database. Its clock arrival comes from ``scripts/clock_report.tcl`` with B's own
-extracted SPEF files (both modes give the same figures), the mean at ss from its sign-off run. Values are in ns.
+Run e2 is the ECO on run r6's A database, the last B run to finish its sign-off. Its A database is not r7a's, and
+since B keeps A's tree, a B built on r7a's database is expected to follow r7a's clock figures instead. The clock
+arrival comes from ``scripts/clock_report.tcl`` with B's own extracted SPEF files (both modes give the same
+figures), the mean at ss from its sign-off run. Values are in ns.
 
 ======== ============= =========== =========== ================ ================
 Corner   ``clk`` mean  ``clk``     ``clk``     ``ctrl_clk``     ``ctrl_clk``
@@ -206,8 +204,8 @@ tt       not read      2.03        0.66        1.78             0.17
 ff       not read      1.30        0.40        1.18             0.11
 ======== ============= =========== =========== ================ ================
 
-The tree is A's, so B's arrivals lie within 0.03 ns of A's and miss the same targets. B's power on the workload is
-110.1 mW (A 109.9 mW) and its IR drop 0.036% per rail, as A's. The ECO added 109 buffers and 320 antenna diodes,
+The tree is r6's A tree, so B's arrivals lie within 0.03 ns of r6's and miss the same targets. B's power on the workload is
+110.1 mW (r6 109.9 mW) and its IR drop 0.036% per rail, as A's. The ECO added 109 buffers and 320 antenna diodes,
 resized 657 cells and moved 256 by at most 8.62 um; pins, pin order, outline, clock tree, logic and the grid's met5
 and via4 are unchanged, and B's abstract LEF is A's line for line (compared on the two views of r6 and e2).
 

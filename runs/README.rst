@@ -36,6 +36,8 @@ rp2    `rp2_detoured_nets.rst`_         routed repair  +0.34    --       +0.06  
 e2     `e2_eco.rst`_                    B sign-off     +0.407   0.00     +0.019  --         0     348,611
 v1     `v1_release.rst`_                release bars   --       --       --      --         --    --
 c8     `c8_root_halves.rst`_            global route   --       --       --      --         --    --
+r7     `r7_signoff.rst`_                sign-off       +0.244   0.00     +0.033  0          0     344,017
+r7a    `r7_signoff.rst`_                sign-off       +0.241   0.00     +0.033  0          0     344,071
 ====== ================================ ============== ======== ======== ======= ========== ===== ============
 
 .. _s1_synthesis.rst: s1_synthesis.rst
@@ -46,6 +48,7 @@ c8     `c8_root_halves.rst`_            global route   --       --       --     
 .. _e2_eco.rst: e2_eco.rst
 .. _v1_release.rst: v1_release.rst
 .. _c8_root_halves.rst: c8_root_halves.rst
+.. _r7_signoff.rst: r7_signoff.rst
 .. _p1_p2_placement.rst: p1_p2_placement.rst
 .. _c1_stock_clock_tree.rst: c1_stock_clock_tree.rst
 .. _s2_scan.rst: s2_scan.rst
@@ -64,7 +67,7 @@ c8     `c8_root_halves.rst`_            global route   --       --       --     
 .. _r5_clean_signoff.rst: r5_clean_signoff.rst
 
 Functional checks are recorded in `f1_function.rst`_ and, for the SRAM access schedule and the reset phases, in
-`f2_mutants.rst`_. ``runs/signoff.csv`` holds the figures of runs r6 (A) and e2 (B) as
+`f2_mutants.rst`_. ``runs/signoff.csv`` holds the figures of runs r7a (A) and e2 (B) as
 ``signoff run --record`` wrote them, and the sign-off command compares later runs against it.
 
 .. _f1_function.rst: f1_function.rst

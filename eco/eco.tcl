@@ -212,9 +212,8 @@ dict for {name net} $changed_nets {
 }
 puts "Rerouted nets: [dict size $changed_nets]"
 
-# No pin_access here. Run ahead of global route, it makes the detailed router route the whole block
-# again (run rp1): the ECO of runs e2 and e3 started from about 30,000 violations in its first pass and
-# spent most of its time there. The global router lays the new cells' nets without it.
+# The global router takes its pin access from the detailed router, which has none yet for new cells.
+pin_access
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1]

@@ -38,6 +38,7 @@ v1     `v1_release.rst`_                release bars   --       --       --     
 c8     `c8_root_halves.rst`_            global route   --       --       --      --         --    --
 r7     `r7_signoff.rst`_                sign-off       +0.244   0.00     +0.033  0          0     344,017
 r7a    `r7_signoff.rst`_                sign-off       +0.241   0.00     +0.033  0          0     344,071
+e3     `e3_eco.rst`_                    B sign-off     +0.551   0.00     +0.015  --         0     347,628
 ====== ================================ ============== ======== ======== ======= ========== ===== ============
 
 .. _s1_synthesis.rst: s1_synthesis.rst
@@ -49,6 +50,7 @@ r7a    `r7_signoff.rst`_                sign-off       +0.241   0.00     +0.033 
 .. _v1_release.rst: v1_release.rst
 .. _c8_root_halves.rst: c8_root_halves.rst
 .. _r7_signoff.rst: r7_signoff.rst
+.. _e3_eco.rst: e3_eco.rst
 .. _p1_p2_placement.rst: p1_p2_placement.rst
 .. _c1_stock_clock_tree.rst: c1_stock_clock_tree.rst
 .. _s2_scan.rst: s2_scan.rst
@@ -67,7 +69,7 @@ r7a    `r7_signoff.rst`_                sign-off       +0.241   0.00     +0.033 
 .. _r5_clean_signoff.rst: r5_clean_signoff.rst
 
 Functional checks are recorded in `f1_function.rst`_ and, for the SRAM access schedule and the reset phases, in
-`f2_mutants.rst`_. ``runs/signoff.csv`` holds the figures of runs r7a (A) and e2 (B) as
+`f2_mutants.rst`_. ``runs/signoff.csv`` holds the figures of runs r7a (A) and e3 (B) as
 ``signoff run --record`` wrote them, and the sign-off command compares later runs against it.
 
 .. _f1_function.rst: f1_function.rst

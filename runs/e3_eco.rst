@@ -70,6 +70,23 @@ The port register band passes (0.229 ns), so its pending row is now removed, and
 ps. The 13 slews are the loads and diodes of A's west root net, one clkbuf_16 driving seven clkbuf_16 and seven
 diodes over about 2.9 mm, which is frozen for B. Every data net is within 1.0 ns at every corner.
 
+B's own scripts
+===============
+
+=================== ==================================================================================== =======
+Step                Result                                                                               Verdict
+=================== ==================================================================================== =======
+``b_scan``          all 8 chains shift (418 or 419 flops, and 504), 3,432 flops                          pass
+``b_fourstate``     no control output unknown after reset or nonzero during it                           pass
+``b_clock``         clk 3.274 / 0.742 ns at ss, 1.829 / 0.431 at tt, 1.193 / 0.275 at ff (insertion /     fail
+                    skew); ctrl_clk 3.286 / 0.301 at ss
+``b_hold``          247 hold buffers, 0.71% of the standard-cell area                                    pass
+=================== ==================================================================================== =======
+
+Run r7's ``make signoff`` ended ``13 passed, 4 failed`` (missed: ``signoff``, ``clock``, ``b_signoff``,
+``b_clock``), in 8 h 48 min from the first start, 6 h 8 min of it after the restart. The clock misses are r7's tree,
+which r7a's final stage balanced for A (0.559 ns); a B built on r7a's database has not finished its sign-off.
+
 .. image:: e3_units.png
 
 B's final database coloured by unit (``scripts/unit_picture.py``).

@@ -84,7 +84,7 @@ Step                Result                                                      
 =================== ==================================================================================== =======
 
 Run r7's ``make signoff`` ended ``13 passed, 4 failed`` (missed: ``signoff``, ``clock``, ``b_signoff``,
-``b_clock``), in 8 h 48 min from the first start, 6 h 8 min of it after the restart. The clock misses are r7's tree,
+``b_clock``) at 12:35 UTC, 5 h 55 min after the restart. The clock misses are r7's tree,
 which r7a's final stage balanced for A (0.559 ns); a B built on r7a's database has not finished its sign-off.
 
 .. image:: e3_units.png

@@ -187,27 +187,28 @@ The Liberty models carry no clock uncertainty and no transition limit. Written f
 constraints give the same model apart from its name, so B's Liberty differs from A's only through B's cells. The hold
 uncertainty at the ports is the one that the top's constraints set.
 
-B, run e2
+B, run e3
 ---------
 
-Run e2 is the ECO on run r6's A database, the last B run to finish its sign-off. Its A database is not r7a's, and
-since B keeps A's tree, a B built on r7a's database is expected to follow r7a's clock figures instead. The clock
-arrival comes from ``scripts/clock_report.tcl`` with B's own extracted SPEF files (both modes give the same
-figures), the mean at ss from its sign-off run. Values are in ns.
+Run e3 is the ECO on run r7's A database, before the clock balance that run r7a added to A's final stage, so its
+tree is r7's and not the signed-off A's. Since B keeps A's tree, a B built on r7a's database is expected to follow
+r7a's clock figures instead. The clock arrival comes from ``scripts/clock_report.tcl`` with B's own extracted SPEF
+files (both modes give the same figures), the means from its sign-off run. Values are in ns.
 
 ======== ============= =========== =========== ================ ================
 Corner   ``clk`` mean  ``clk``     ``clk``     ``ctrl_clk``     ``ctrl_clk``
          arrival       latest      skew        latest           skew
 ======== ============= =========== =========== ================ ================
-ss       2.97          3.67        1.23        3.21             0.30
-tt       not read      2.03        0.66        1.78             0.17
-ff       not read      1.30        0.40        1.18             0.11
+ss       2.87          3.27        0.74        3.29             0.30
+tt       1.59          1.83        0.43        1.82             0.18
+ff       1.04          1.19        0.28        1.21             0.12
 ======== ============= =========== =========== ================ ================
 
-The tree is r6's A tree, so B's arrivals lie within 0.03 ns of r6's and miss the same targets. B's power on the workload is
-110.1 mW (r6 109.9 mW) and its IR drop 0.036% per rail, as A's. The ECO added 109 buffers and 320 antenna diodes,
-resized 657 cells and moved 256 by at most 8.62 um; pins, pin order, outline, clock tree, logic and the grid's met5
-and via4 are unchanged, and B's abstract LEF is A's line for line (compared on the two views of r6 and e2).
+The skew at ss misses the specification's 0.6 ns on r7's tree. B's power on the workload is 110.2 mW and its IR drop
+0.0355% per rail. The ECO added 289 cells (buffers and antenna diodes), resized 651 and moved 284 by at most 10 um;
+pins, pin order, outline, clock tree, logic and the grid's met5 and via4 are unchanged, and B's abstract LEF is r7's
+A abstract line for line apart from the block's name (compared on the two views of r7 and e3). The loads of A's west
+root net reach 1.066 ns at ss, over B's 1.0 ns transition limit.
 
 Views
 =====

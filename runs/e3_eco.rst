@@ -30,8 +30,8 @@ diodes, then 2 nets and 34 diodes), after which the check found none. The ECO an
 
 Most of that time was the first detailed routing pass. The ECO runs ``pin_access`` ahead of the incremental global
 route, which makes the detailed router work over the whole block (run rp1 found the same in the routed repair).
-Trial e4 removed it on r7a's database and then met DRT-1010 (non-orthogonal wires) from the ECO's extraction in the
-same session, which the routed repair avoids by extracting in a session of its own.
+Trial e4 (record e4) removed it on r7a's database: with the extraction in a session of its own the changed nets
+routed in 28 minutes, but the routing after the first antenna round stopped on congested guides.
 
 Own checks
 ==========

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 r7 and r7a: make signoff with the routed clock balance
-=====================================================
+======================================================
 
 Run r7 is ``make signoff`` in a fresh clone of commit 7dc7358 with an empty build folder, started at 03:46 UTC with
 eight threads (the ECO at six). It was the first to build the routed repair's second round for detoured nets (run

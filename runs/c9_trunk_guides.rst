@@ -1,6 +1,6 @@
-===============================================
+=================================================
 c9: one root per quarter, and lifted trunk guides
-===============================================
+=================================================
 
 The B stepping's 1.0 ns transition limit is missed only at the loads of the west root net ``clock_root_0_clock``
 (1.066 ns at ss in run e3), which the B ECO may not touch. Run c8 showed that a second root-level stage costs

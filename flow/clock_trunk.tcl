@@ -532,6 +532,56 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 puts "Clock trunk: [llength $quarter_inputs] quarters and [llength $taps] taps after splitting"
 
+# near roots
+# After the quarters are split, each root drives seven or so quarters over about 2.9 mm, and its
+# edge at ss is set by that wire's capacitance (1.09 ns in run r7 against B's 1.0 ns; halving the
+# net's resistance took off only 0.18 ns). The half of its loads nearer the port moves to a second
+# root beside it, which gets a delay stage when that half reaches less than 0.8 of the far half, so
+# that its sinks do not come early (run c9).
+proc reach_of {iterms clock_x} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set farthest 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set farthest [expr {max($farthest, abs([$box xMin] / $dbu - $clock_x) + [$box yMin] / $dbu)}]
+  }
+  return $farthest
+}
+set roots_before $root_drivers
+set root_drivers {}
+foreach iterm $roots_before {
+  set inst [$iterm getInst]
+  set loads {}
+  foreach load [[[$inst findITerm X] getNet] getITerms] {
+    if {[$load getIoType] eq "INPUT" && ![string match *diode* [[[$load getInst] getMaster] getName]]} {
+      lappend loads $load
+    }
+  }
+  lappend root_drivers $iterm
+  if {[llength $loads] < 2} {
+    continue
+  }
+  lassign [groups $loads [expr {([llength $loads] + 1) / 2}] 1e9] first second
+  if {[reach_of $first $clock_x] > [reach_of $second $clock_x]} {
+    lassign [list $first $second] far near
+  } else {
+    lassign [list $second $first] far near
+  }
+  set box [$inst getBBox]
+  set x [expr {double([$box xMin]) / $dbu}]
+  set x [expr {$x < $clock_x ? $x - 12 : $x + 12}]
+  set y [expr {double([$box yMin]) / $dbu}]
+  set net [add_buffer [$inst getName]_near $::trunk_cell $x $y [$iterm getNet]]
+  lappend root_drivers [leaf_input $net]
+  if {[reach_of $near $clock_x] < 0.8 * [reach_of $far $clock_x]} {
+    set net [add_buffer [$inst getName]_near_delay $::trunk_cell $x [expr {$y + 30}] $net]
+  }
+  attach $near $net
+  puts [format "Clock trunk: %s keeps %d loads (reach %.0f um), %d move to a near root (reach %.0f um)" \
+          [$inst getName] [llength $far] [reach_of $far $clock_x] [llength $near] [reach_of $near $clock_x]]
+}
+estimate_parasitics -placement
+
 # diodes on long trunk wires
 # Global route's antenna repair puts a diode on a net that breaks the rule and routes the net again,
 # and that second route does not keep clock nets on met3 and met4: in run r5 the root nets came back

@@ -41,7 +41,7 @@ r7a    `r7_signoff.rst`_                sign-off       +0.241   0.00     +0.033 
 e3     `e3_eco.rst`_                    B sign-off     +0.551   0.00     +0.015  --         0     347,628
 e4     `e4_eco_trial.rst`_              B ECO route    --       --       --      congested  --    --
 c9     `c9_trunk_guides.rst`_           global route   --       --       --      --         --    --
-e5     `e5_eco_trial.rst`_              B sign-off     -0.048   --       --      congested  0     --
+e5     `e5_eco_trial.rst`_              B sign-off     +0.148   --       +0.021  congested  0     --
 ====== ================================ ============== ======== ======== ======= ========== ===== ============
 
 .. _s1_synthesis.rst: s1_synthesis.rst

@@ -37,8 +37,10 @@ views written, scan flush of all 8 chains, four-state reset, clk insertion 3.275
 balanced tree (e3, on r7's tree: 0.742 ns), hold buffers 0.71%.
 
 Sign-off: ``SIGNOFF FAIL camaqua_irr_b``, 26 checks passed, among them DRC, LVS, antennas, frozen, equivalence,
-gatesim, routing and power. It failed on slack, electrical and clocks::
+gatesim, routing and power, with hold +0.021 ns at ff and core setup +0.148 ns at ss. It failed on slack, electrical
+and clocks::
 
+    setup/func/ss_100C_1v60         0.14763 ns (core paths)
     output_setup/func/ss_100C_1v60  -0.047785 ns, u_egress/read_pointer[0]$_SDFFE_PP0P_/Q to point_data[1]
     slew/func/ss_100C_1v60          207 pins over; worst u_registers/_2591_/A2 3.171 ns (at most 1)
     capacitance/func/ss_100C_1v60   11 pins over; worst u_registers/place5939/X 405.3 fF (at most 198.7)

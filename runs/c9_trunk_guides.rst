@@ -78,5 +78,16 @@ Finding
   which at r7's ratio between the global-route estimate and the routed repair's extraction (1.090 / 1.322) would
   be about 0.78 ns at sign-off. The earliest nine pins (2.689 ns) hang on two branches of one tap under the east
   near root, a group that the routed clock balance can step up. It is taken (63c1712), and run r10 builds it.
+- Run r10, ``make signoff`` from a clean clone at 63c1712 with its own placement, split the west root's loads 3 far
+  and 4 near (no delay stage: reach 1,878 against 2,172 um) and the east root's 2 and 2 (with a delay stage). Its
+  global route, read by the same script::
+
+      Clock balance: leaf round 2, 0 swaps, 0 taken back, sinks 2.739 to 3.200 ns
+      Trunk guides: 33 guides of 9 trunk nets lifted from met1/met2 to met3/met4, 1559 um
+      GRTARR N 3448 min 2.716 p01 2.786 p50 3.071 p99 3.451 max 3.483
+      ROOT clock_root_0_clock           loads  6 worst edge 0.648 at clock_quarter_0_split_14/A
+      ROOT clock_root_1_clock           loads  4 worst edge 0.927 at clock_quarter_3/A
+      ROOT clock_root_0_near_clock      loads  8 worst edge 0.674 at clock_quarter_0_split_14_split_22/A
+
 - Run r9, ``make signoff`` from a clean clone at 3fe3713 (lifted guides alone), was stopped during its tree stage
   once t17 was chosen.

@@ -89,5 +89,15 @@ Finding
       ROOT clock_root_1_clock           loads  4 worst edge 0.927 at clock_quarter_3/A
       ROOT clock_root_0_near_clock      loads  8 worst edge 0.674 at clock_quarter_0_split_14_split_22/A
 
+  After r10's detailed routing (``5_routed.odb`` written out as DEF and its wires summed by layer), the root nets
+  kept to met3 and met4 apart from their pin stacks, where r7a's west root net had 69 um of met1 and 302 um of
+  met2::
+
+      clock_root_0_clock       met1 13  met2  8  met3 1171  met4  525 um
+      clock_root_0_near_clock  met1  5  met2 23  met3 1024  met4  782 um
+      clock_root_1_clock       met1  3  met2  3  met3 1145  met4 1494 um
+
+  Its routed repair started from no slew or capacitance violation and no detoured net.
+
 - Run r9, ``make signoff`` from a clean clone at 3fe3713 (lifted guides alone), was stopped during its tree stage
   once t17 was chosen.

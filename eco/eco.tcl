@@ -222,7 +222,7 @@ detailed_route {*}$route_args
 # antennas
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
-  repair_antennas -ratio_margin 30
+  repair_antennas -ratio_margin 30 -allow_congestion
   detailed_route {*}$route_args
   incr rounds
 }

@@ -64,7 +64,7 @@ if {[dict size $balanced] > 0 || $antennas > 0} {
   set rounds 0
   set antennas [check_antennas]
   while {$antennas > 0 && $rounds < 5} {
-    repair_antennas -ratio_margin 30
+    repair_antennas -ratio_margin 30 -allow_congestion
     detailed_route {*}$route_args
     incr rounds
     set antennas [check_antennas]

@@ -192,9 +192,12 @@ for {set round 1} {$round <= 3} {incr round} {
 
   # antennas
   # Rerouted nets can break the antenna rules again, so each round of diodes is routed in turn.
+  # The diode nets' global route must accept congestion as the round's own global route does: in run
+  # r8 the second round's global route ended congested, and the detailed route after the next
+  # repair_antennas stopped with DRT-0352 (input route guides are congested).
   set antenna_rounds 0
   while {[check_antennas] && $antenna_rounds < 3} {
-    repair_antennas -ratio_margin 30
+    repair_antennas -ratio_margin 30 -allow_congestion
     detailed_route {*}$route_args
     incr antenna_rounds
   }

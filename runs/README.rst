@@ -41,6 +41,7 @@ r7a    `r7_signoff.rst`_                sign-off       +0.241   0.00     +0.033 
 e3     `e3_eco.rst`_                    B sign-off     +0.551   0.00     +0.015  --         0     347,628
 e4     `e4_eco_trial.rst`_              B ECO route    --       --       --      congested  --    --
 c9     `c9_trunk_guides.rst`_           global route   --       --       --      --         --    --
+r8     `r8_signoff.rst`_                routed repair  -0.88    --       +0.07   0          --    --
 e5     `e5_eco_trial.rst`_              B sign-off     +0.148   --       +0.021  congested  0     --
 ====== ================================ ============== ======== ======== ======= ========== ===== ============
 
@@ -57,6 +58,7 @@ e5     `e5_eco_trial.rst`_              B sign-off     +0.148   --       +0.021 
 .. _e4_eco_trial.rst: e4_eco_trial.rst
 .. _c9_trunk_guides.rst: c9_trunk_guides.rst
 .. _e5_eco_trial.rst: e5_eco_trial.rst
+.. _r8_signoff.rst: r8_signoff.rst
 .. _p1_p2_placement.rst: p1_p2_placement.rst
 .. _c1_stock_clock_tree.rst: c1_stock_clock_tree.rst
 .. _s2_scan.rst: s2_scan.rst

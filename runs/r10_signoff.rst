@@ -42,8 +42,8 @@ The build step took 16,791 s (4 h 40 min), the views 227 s.
 Sign-off of A
 =============
 
-``signoff run signoff/camaqua_irr.toml`` on r10's database, read from its log while DRC was still running at 20:20
-(the lock check is not applicable in a clone)::
+``signoff run signoff/camaqua_irr.toml`` on r10's database (40 minutes; the lock check is not applicable in a clone)
+ended ``SIGNOFF FAIL`` with 26 checks passed, DRC among them::
 
     PASS  antenna      1 of 1 items passed, 211 s
     FAIL  electrical   15 of 19 items passed, 306 s
@@ -55,12 +55,25 @@ Sign-off of A
     PASS  clocks       16 of 16 items passed, 497 s
     PASS  gatesim      20 of 20 items passed, 317 s
     PASS  lvs          11 of 11 items passed, 1404 s
+    PASS  drc          3 of 3 items passed, 2392 s
+    SIGNOFF FAIL camaqua_irr (not signed off): 26 passed; failed: slack, electrical
 
 Every other check that had finished passed: design, size, structure, equivalence, bench, crossings, coverage,
 mutants, grid, placement, parasitics, corners, macros, exceptions, constrained, SDC, routing, power, RTL and IR
 drop. The clocks check passes with the new trunk: the port register band and the clock-pin slew at tt.
 
-All misses sit on one net of the neighbor scorer, driven by ``load_slew8534``. It matches what the routed repair
+The own scripts all passed ("7 passed, 1 failed", the failure being the sign-off): scan flush of all 8 chains,
+four-state reset, floorplan check, hold buffers 0.55% of cell area (190 buffers), and the clock report:
+
+============ ================== ==========
+Corner       clk insertion      clk skew
+============ ================== ==========
+ss_100C_1v60 3.025 ns           0.551 ns
+tt_025C_1v80 1.682 ns           0.308 ns
+ff_n40C_1v95 1.116 ns           0.215 ns
+============ ================== ==========
+
+r7a had 3.267 ns and 0.559 ns at ss. All misses sit on one net of the neighbor scorer, driven by ``load_slew8534``. It matches what the routed repair
 reported after its first round (4 slews, 1 capacitance, setup -0.16 ns), having started from none: the round made
 the net worse, and because the count of violations rose (0 to 5) the repair stopped after that round, as its rule
 for further rounds says.
@@ -68,7 +81,8 @@ for further rounds says.
 Findings
 ========
 
-- The new trunk works as run c9 expected: the root nets stay on met3 and met4, and the clocks check passes.
+- The new trunk works as run c9 expected: the root nets stay on met3 and met4, the clocks check passes, and clk
+  insertion at ss falls from 3.267 to 3.025 ns with skew 0.551 ns.
 - The routed repair can leave a net worse than it found it, and its rule for further rounds (only while the count
   falls) then keeps it. A repair round or an ECO on the final database has to take this net up next.
 - B has not been built on r10's database.

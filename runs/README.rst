@@ -42,7 +42,7 @@ e3     `e3_eco.rst`_                    B sign-off     +0.551   0.00     +0.015 
 e4     `e4_eco_trial.rst`_              B ECO route    --       --       --      congested  --    --
 c9     `c9_trunk_guides.rst`_           global route   --       --       --      --         --    --
 r8     `r8_signoff.rst`_                routed repair  -0.88    --       +0.07   0          --    --
-r10    `r10_signoff.rst`_               sign-off       -0.156   -0.16    --      0          0     --
+r10    `r10_signoff.rst`_               sign-off       -0.156   -0.16    +0.078  0          0     --
 e5     `e5_eco_trial.rst`_              B sign-off     +0.148   --       +0.021  congested  0     --
 ====== ================================ ============== ======== ======== ======= ========== ===== ============
 

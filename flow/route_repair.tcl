@@ -33,6 +33,10 @@ proc extract_corners {stem} {
   close $file
   exec $::env(OPENROAD_EXE) -no_init -no_splash -threads [ord::thread_count] -exit $script >@ stdout 2>@ stderr
   file delete $database
+  read_corners $stem
+}
+
+proc read_corners {stem} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
   }
@@ -42,6 +46,12 @@ proc report_repair {when} {
   puts "$when: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
   report_worst_slack -max
   report_worst_slack -min
+}
+
+# Slew and capacitance violations, plus one for a negative setup and one for a negative hold slack
+proc repair_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+        + ([sta::worst_slack -max] < 0.0) + ([sta::worst_slack -min] < 0.0)}
 }
 
 proc violating_nets {} {
@@ -95,12 +105,25 @@ remove_fillers
 
 # repair rounds
 # A round reroutes the detoured nets, repairs the rest, reroutes what changed and extracts again.
-# Later rounds repair what that extraction still finds, as long as the count of violations falls,
-# up to three rounds.
+# The second round repairs what that extraction still finds, and the third runs only if the second
+# lowered the count (slew and capacitance violations, a negative setup or hold slack). In run r10 the
+# first round turned 0 violations into 4 slews, 1 capacitance and setup -0.16 ns on one net that its
+# own buffer could not drive, and the rule of that run (go on only while the count falls) ended
+# the repair there.
 set loose_diodes {}
-set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set violations [repair_violations]
 for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
+
+  # Nets that repair creates or changes have no extracted parasitics. With placement estimates set
+  # up first (the flow's layer RC), repair estimates each such net from its Steiner tree, while every
+  # untouched net keeps the extracted values read after the estimate, as in the B stepping's ECO.
+  # Without it, repair judged new nets without wire (EST-0027): in run r10 it put a clkbuf_1,
+  # u_neighbor_scorer/load_slew8534, on a net that came out of the router at 126.7 fF, and its
+  # loads reached 2.313 ns at sign-off. The incremental global route starts before the estimate:
+  # the other order stops repair with EST-0104.
+  estimate_parasitics -placement
+  read_corners 5_4_repair
 
   # detoured nets
   # Global route left some nets 3 to 7 times longer than their pins' spread (run r3), and antenna
@@ -204,8 +227,8 @@ for {set round 1} {$round <= 3} {incr round} {
 
   extract_corners 5_4_repair
   report_repair "After round $round"
-  set left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  if {$left == 0 || $left >= $violations} {
+  set left [repair_violations]
+  if {$left == 0 || ($round > 1 && $left >= $violations)} {
     break
   }
   set violations $left

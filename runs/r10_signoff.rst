@@ -27,7 +27,7 @@ Global route                    no overflow; 33 guides of 9 trunk nets lifted (1
                                 global-route estimate
 Detailed route                  clean, with its antenna rounds; root nets on met3 and met4 apart     127 min
                                 from their pin stacks (run c9)
-Repair on the routed database   before: 0 slews, 0 capacitances, no detoured net, setup +0.40 ns     about 95 min
+Repair on the routed database   before: 0 slews, 0 capacitances, no detoured net, setup +0.40 ns     16 min
                                 and hold +0.07 ns at its extraction; after one round (81 nets
                                 routed again): 4 slews, 1 capacitance, setup -0.16 ns, so it
                                 stopped there
@@ -85,4 +85,8 @@ Findings
   insertion at ss falls from 3.267 to 3.025 ns with skew 0.551 ns.
 - The routed repair can leave a net worse than it found it, and its rule for further rounds (only while the count
   falls) then keeps it. A repair round or an ECO on the final database has to take this net up next.
+- Cause, read in the repair's log afterwards: its ``repair_design`` ran with no parasitics estimate for new nets
+  (``EST-0027 no estimated parasitics. Using wire load models``), so it judged the net of the buffer it inserted
+  without wire and chose a clkbuf_1; the net routed to 126.7 fF. Trial q1
+  repeats the repair on r10's routed database with the estimate set up.
 - B has not been built on r10's database.

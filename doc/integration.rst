@@ -8,8 +8,8 @@ The block is delivered in two steppings, A and B, which share the outline, the p
 tree, so the top can take either one without a change of floorplan. The ports themselves are given in the Interface
 document.
 
-Figures measured on a layout are kept in the tables headed with their run. The A figures are from run r7a, the
-signed-off A database, and every other number is the specification's.
+Figures measured on a layout are kept in the tables headed with their run. The A figures are from trial q1, the
+signed-off A database with the clock trunk of commit 63c1712 on, and every other number is the specification's.
 
 Clocks
 ======
@@ -31,8 +31,8 @@ peak detector's and the formatter's registers are therefore balanced against the
 registers on port paths must lie within 0.5 ns of that mean, and the latest arrival at any register or SRAM clock
 pin within 3.5 ns of the port, with a skew of at most 0.6 ns.
 
-Clock arrival, run r7a
-----------------------
+Clock arrival, trial q1
+-----------------------
 
 The latest arrival and the skew come from ``scripts/clock_report.tcl`` with the views' extracted SPEF files, and
 the mean arrival at the port registers from the sign-off run; both modes give the same figures. Values are in ns.
@@ -41,14 +41,14 @@ the mean arrival at the port registers from the sign-off run; both modes give th
 Corner   ``clk`` mean  ``clk``     ``clk``     ``ctrl_clk``     ``ctrl_clk``
          arrival       latest      skew        latest           skew
 ======== ============= =========== =========== ================ ================
-ss       2.87          3.27        0.56        3.28             0.31
-tt       1.59          1.82        0.36        1.82             0.18
-ff       1.03          1.19        0.24        1.21             0.12
+ss       2.72          3.05        0.53        2.95             0.29
+tt       1.51          1.69        0.30        1.64             0.14
+ff       1.00          1.12        0.21        1.09             0.09
 ======== ============= =========== =========== ================ ================
 
-Every port register lies within 0.23 ns of the mean at ss (0.5 ns allowed). The final stage balanced the clock on the
-routed database by turning six branch buffers into clock delay buffers, which took the skew at ss from 0.74 to
-0.56 ns.
+Every port register lies within 0.26 ns of the mean at ss (0.5 ns allowed). The final stage balanced the clock on the
+routed database by turning two branch buffers into clock delay buffers, which took the skew at ss from 0.60 to
+0.53 ns. The new trunk takes the latest arrival at ss from 3.27 ns (run r7a) to 3.05 ns.
 
 Ports
 =====
@@ -75,11 +75,14 @@ Signal pins are on met2 along the south edge and on met3 along the west and east
 within the logic band between the two SRAM rows, and the clock and reset pins within 10 um of the middle of the south
 pin gap.
 
-Outline and pins, run r5
-------------------------
+Outline and pins, trial q1
+--------------------------
 
 Coordinates are pin centres in um from the lower left corner of the outline, from the abstract LEF. The abstract LEF
-of run r7a is that of run r6 byte for byte.
+of run r7a was that of run r6 byte for byte. q1's differs from r7a's in the order and places of pins inside the same
+edge ranges, and its point pins reach y 946.9 (r7a: 942.8): the pin placer sets them from each run's global placement,
+which is not the same from run to run (runs r10 and r11 of the same netlist and flow placed differently), so the
+delivered abstract is the delivered run's, and A and B share it.
 
 ====================================================== ====== ===== ==================================
 Item                                                   Edge   Layer Figure
@@ -87,7 +90,7 @@ Item                                                   Edge   Layer Figure
 die                                                                 2,733.78 x 1,827.84 um (5.00 mm2)
 core                                                                2,725.50 x 1,816.96 um (4.95 mm2)
 ``cand_valid``, ``cand_ready``, ``cand_data`` (114)    west   met3  y 853.1 to 1,312.7
-``point_valid``, ``point_ready``, ``point_data`` (34)  east   met3  y 859.9 to 942.8
+``point_valid``, ``point_ready``, ``point_data`` (34)  east   met3  y 859.9 to 946.9
 ``clk``, ``ctrl_clk``, ``rst_n``, ``ctrl_rst_n``       south  met2  x 1,357.2 to 1,376.5
 AXI4-Lite, ``irq``, test and scan ports (125)          south  met2  x 1,244.1 to 1,490.6
 ====================================================== ====== ===== ==================================
@@ -110,13 +113,13 @@ The block's static IR drop is measured from its met5 pins as ideal sources and i
 the typical corner, with 4 mW added for each SRAM. The top's drop to the pins adds to it, and the two shares must fit
 the chip's own budget.
 
-Power and drop, run r7a
------------------------
+Power and drop, trial q1
+------------------------
 
 =================================== =========================================
-Figure                              Run r7a
+Figure                              Trial q1
 =================================== =========================================
-power on the testbench workload     110.0 mW at tt, of which SRAMs 62.7 mW
+power on the testbench workload     110.2 mW at tt, of which SRAMs 62.7 mW
 static IR drop                      0.0355% per rail at tt
 VDD and VSS straps on met5          68 and 67
 =================================== =========================================
@@ -144,7 +147,7 @@ tester holds both resets inactive. The block has eight scan chains, which never 
 it.
 
 =========== =================================== ============== ====================
-Chain       Ports                               Clock          Length, r5 to r7a
+Chain       Ports                               Clock          Length, r5 to q1
 =========== =================================== ============== ====================
 0 to 6      ``scan_in[6:0]``, ``scan_out[6:0]`` ``clk``        418 or 419 flops
 7           ``scan_in[7]``, ``scan_out[7]``     ``ctrl_clk``   504 flops

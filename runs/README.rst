@@ -44,6 +44,8 @@ c9     `c9_trunk_guides.rst`_           global route   --       --       --     
 r8     `r8_signoff.rst`_                routed repair  -0.88    --       +0.07   0          --    --
 r10    `r10_signoff.rst`_               sign-off       -0.156   -0.16    +0.078  0          0     --
 e5     `e5_eco_trial.rst`_              B sign-off     +0.148   --       +0.021  congested  0     --
+q1     `q1_repair_estimate.rst`_        sign-off       +0.407   0.00     +0.077  0          0     339,134
+r11    `r11_signoff.rst`_               routed repair  +0.01    --       +0.06   0          --    --
 ====== ================================ ============== ======== ======== ======= ========== ===== ============
 
 .. _s1_synthesis.rst: s1_synthesis.rst
@@ -61,6 +63,8 @@ e5     `e5_eco_trial.rst`_              B sign-off     +0.148   --       +0.021 
 .. _e5_eco_trial.rst: e5_eco_trial.rst
 .. _r8_signoff.rst: r8_signoff.rst
 .. _r10_signoff.rst: r10_signoff.rst
+.. _q1_repair_estimate.rst: q1_repair_estimate.rst
+.. _r11_signoff.rst: r11_signoff.rst
 .. _p1_p2_placement.rst: p1_p2_placement.rst
 .. _c1_stock_clock_tree.rst: c1_stock_clock_tree.rst
 .. _s2_scan.rst: s2_scan.rst
@@ -79,7 +83,7 @@ e5     `e5_eco_trial.rst`_              B sign-off     +0.148   --       +0.021 
 .. _r5_clean_signoff.rst: r5_clean_signoff.rst
 
 Functional checks are recorded in `f1_function.rst`_ and, for the SRAM access schedule and the reset phases, in
-`f2_mutants.rst`_. ``runs/signoff.csv`` holds the figures of runs r7a (A) and e3 (B) as
+`f2_mutants.rst`_. ``runs/signoff.csv`` holds the figures of trial q1 (A) and run e3 (B) as
 ``signoff run --record`` wrote them, and the sign-off command compares later runs against it.
 
 .. _f1_function.rst: f1_function.rst

@@ -1,19 +1,19 @@
 name,figure,value
 camaqua_irr,bench_first_point_cycles,12
 camaqua_irr,bench_profile_cycles,1048
-camaqua_irr,cell_area_um2,344071
+camaqua_irr,cell_area_um2,339134
 camaqua_irr,core_area_um2,4.95212e+06
 camaqua_irr,die_area_um2,4.99691e+06
 camaqua_irr,excepted_endpoints,78
 camaqua_irr,exceptions,8
-camaqua_irr,hold_slack_ns,0.033239
+camaqua_irr,hold_slack_ns,0.07679
 camaqua_irr,max_delays_ns,18
 camaqua_irr,period_ns,12
-camaqua_irr,power_mw,110.004
-camaqua_irr,setup_slack_ns,0.2408
+camaqua_irr,power_mw,110.172
+camaqua_irr,setup_slack_ns,0.40746
 camaqua_irr,synth_cells,44537
-camaqua_irr,timed_endpoints,16325
-camaqua_irr,wire_length_um,2.32273e+06
+camaqua_irr,timed_endpoints,16309
+camaqua_irr,wire_length_um,2.32353e+06
 camaqua_irr_b,bench_first_point_cycles,12
 camaqua_irr_b,bench_profile_cycles,1048
 camaqua_irr_b,cell_area_um2,347628

@@ -25,7 +25,9 @@ DR-3             high     The stock clock tree takes 3.69 ns at the slow      Cl
                                                                                                                                the band edge 3.30 ns and 0.74 ns, routed
                                                                                                                                before repair (run c7); r7a 3.267 ns and
                                                                                                                                0.559 ns at ss after the routed clock
-                                                                                                                               balance, own clock report passes
+                                                                                                                               balance, own clock report passes; trial q1
+                                                                                                                               3.047 ns and 0.527 ns with the new trunk
+                                                                                                                               (run c9)
 DR-4             medium   A raw reset of one domain clears flops that the     Raw resets reach only synchronizers. Every       bench ``resets`` (each reset in each cycle
                           other domain is sampling, so a copy mixes old,      other register resets synchronously              of an AXI transfer and each clock phase),
                           default and metastable bits                                                                          sign-off crossings on the final netlist
@@ -44,7 +46,8 @@ DR-10            medium   No orientation puts both clock pins and port 0      Ma
                           toward the band                                     reached through channels and a 40 um strip       clock pins on the tree's own stages), r3
                                                                                                                                (buffer chains to the far pins, no SRAM
                                                                                                                                pin over the slew limit); r7a (every SRAM
-                                                                                                                               clock pin within the 3.5 ns and 0.6 ns)
+                                                                                                                               clock pin within the 3.5 ns and 0.6 ns);
+                                                                                                                               trial q1 likewise (3.047 ns, 0.527 ns)
 SR-1             high     A core reset alone resets the shadow registers and  The applied bank lives in the control domain,    bench ``resets``, ``vectors/core_reset``
                           no new apply reloads them, so later profiles run    survives a core reset, and the core reloads      (configuration in force after the reset)
                           on defaults                                         from it at every profile start

@@ -220,12 +220,12 @@ set route_args [list -output_drc $drc_report -verbose 1]
 detailed_route {*}$route_args
 
 # antennas
-# The first round repairs at the rule's own ratios, and only later rounds take a 30% margin, as in the
-# final stage of A. With the margin from the first round, trial e6's 69 antenna nets brought 1,426
-# diodes, which alone are 2.8% of A's standard cells against the ECO's 4% budget of touched cells.
+# Every round repairs at the rule's own ratios, as in A's routed repair and final stage. With a 30%
+# margin, the first attempt of run e6 put 1,426 diodes on its 69 antenna nets and the nets near them,
+# which alone are 2.8% of A's standard cells against the ECO's 4% budget of touched cells.
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
-  repair_antennas {*}[expr {$rounds == 0 ? {} : {-ratio_margin 30}}] -allow_congestion
+  repair_antennas -allow_congestion
   detailed_route {*}$route_args
   incr rounds
 }

@@ -61,13 +61,14 @@ if {[dict size $balanced] > 0 || $antennas > 0} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_final_eco_drc.rpt -verbose 1]
   detailed_route {*}$route_args
 
-  # The first round repairs at the rule's own ratios, and only later rounds take a 30% margin. With
-  # the margin from the first round, run r10's one antenna net brought 1,380 diodes, then 157 and 46,
-  # each round rerouting the block (14,547 violations in the first pass), 90 minutes in all.
+  # Every round repairs at the rule's own ratios, as in the routed repair. With a 30% margin, run
+  # r10's one antenna net brought 1,380 diodes, then 157 and 46, each round rerouting the block
+  # (14,547 violations in the first pass), 90 minutes in all; the margin puts diodes on every net
+  # over 70% of the rule.
   set rounds 0
   set antennas [check_antennas]
   while {$antennas > 0 && $rounds < 5} {
-    repair_antennas {*}[expr {$rounds == 0 ? {} : {-ratio_margin 30}}] -allow_congestion
+    repair_antennas -allow_congestion
     detailed_route {*}$route_args
     incr rounds
     set antennas [check_antennas]

@@ -218,12 +218,14 @@ for {set round 1} {$round <= 3} {incr round} {
   # The diode nets' global route must accept congestion as the round's own global route does: in run
   # r8 the second round's global route ended congested, and the detailed route after the next
   # repair_antennas stopped with DRT-0352 (input route guides are congested).
-  # The first antenna round repairs at the rule's own ratios, and only later rounds take a 30% margin:
-  # in run r11 the first round at the margin inserted 1,491 diodes for 3 antenna nets and rerouted
-  # the block (15,656 violations in the first pass), as the final stage had done in run r10.
+  # Every antenna round repairs at the rule's own ratios. A 30% margin puts diodes on every net over
+  # 70% of the rule, not only on the violators: in run r11 a first round at the margin inserted 1,491
+  # diodes for 3 antenna nets and rerouted the block (15,656 violations in the first pass), and in
+  # run r11a a second round at the margin inserted 1,484 diodes for the one net that the first round
+  # at the rule's ratios (7 diodes) had left.
   set antenna_rounds 0
   while {[check_antennas] && $antenna_rounds < 3} {
-    repair_antennas {*}[expr {$antenna_rounds == 0 ? {} : {-ratio_margin 30}}] -allow_congestion
+    repair_antennas -allow_congestion
     detailed_route {*}$route_args
     incr antenna_rounds
   }

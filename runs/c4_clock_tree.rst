@@ -1,6 +1,6 @@
-=====================================
+======================================
 c4: clock tree built from the sinks up
-=====================================
+======================================
 
 c3 placed sixteen taps on a fixed grid, so ``clock_tap_8`` in the dense middle of the south band drove 214
 first-level drivers while others were nearly empty, and a clkbuf_8 leaf ran about 0.25 ns ahead of a clock gate.

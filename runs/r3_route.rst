@@ -24,7 +24,8 @@ Floorplan                     core 2,725.5 x 1,817.0 um, 45.94%, 3,432 scan    u
                               flops in the sized netlist
 Placement                     189 far-pin chains, 350 buffers; repair found 29 13 min
                               slew and 50 capacitance violations; longest
-                              legalization move 103.6 um (a buf_16 wire buffer)
+                              legalization move 103.6 um (a buf_16 wire
+                              buffer)
 Clock tree (c4)               post-tree repair moved no cell over 6 um         3 min
 Global route, first try       overflow 160 (met3 115), with 0.2 and 0.15 of    11 min
                               met3 and met4 held back
@@ -32,11 +33,12 @@ Global route                  no overflow with 0.05 on met3 and met4; repair   1
                               found 216 slew and 50 capacitance violations,
                               longest move 26.8 um; 936 diodes in 4 rounds
 Detailed route                0 violations after 6 iterations, 2.42 m of wire  52 min
-Repair on the routed database before: 132 slews, 9 capacitances, setup -0.13 ns 52 min
-                              after: 45 slews, 3 capacitances, setup +0.17 ns,
-                              hold +0.08 ns; longest move 20.6 um; 107 nets
-                              rerouted, but the router started over the whole
-                              block (21,782 violations in its first pass)
+Repair on the routed database before: 132 slews, 9 capacitances, setup         52 min
+                              -0.13 ns; after: 45 slews, 3 capacitances, setup
+                              +0.17 ns, hold +0.08 ns; longest move 20.6 um;
+                              107 nets rerouted, but the router started over
+                              the whole block (21,782 violations in its first
+                              pass)
 Fill, final report, GDS       298,128 fill cells                               4 min
 ============================= ================================================ ================
 

@@ -24,11 +24,11 @@ Stages
 Stage                           Result                                                              Time
 =============================== =================================================================== ==========
 Synthesis, floorplan            44,537 cells; core 2,725.50 x 1,816.96 um at 45.94%                  2 min
-Placement                       far-pin chains 189; repair 32 slews, 53 capacitances; setup +0.90 ns 11 min
-                                at the estimate; longest legalization move 139.5 um (buf_16)
+Placement                       far-pin chains 189; repair 32 slews, 53 capacitances; setup +0.90   11 min
+                                ns at the estimate; longest legalization move 139.5 um (buf_16)
 Clock tree c5                   post-tree repair moved no cell over 10.0 um                          5 min
-Global route                    no overflow; repair 231 slews, 24 capacitances, longest move 24.5 um 14 min
-                                about 2,300 diodes and 228 jumpers
+Global route                    no overflow; repair 231 slews, 24 capacitances, longest move 24.5   14 min
+                                um; about 2,300 diodes and 228 jumpers
 Detailed route                  0 violations, 2.41 m of wire                                         49 min
 Repair on the routed database   before: 94 slews, 9 capacitances, setup -0.44 ns, hold -0.30 ns;     70 min
                                 after: 10 slews, 2 capacitances, setup +0.07 ns, hold +0.05 ns;

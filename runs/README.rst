@@ -46,6 +46,7 @@ r10    `r10_signoff.rst`_               sign-off       -0.156   -0.16    +0.078 
 e5     `e5_eco_trial.rst`_              B sign-off     +0.148   --       +0.021  congested  0     --
 q1     `q1_repair_estimate.rst`_        sign-off       +0.407   0.00     +0.077  0          0     339,134
 r11    `r11_signoff.rst`_               routed repair  +0.01    --       +0.06   0          --    --
+e6     `e6_eco.rst`_                    B ECO route    --       --       +0.06   --         --    --
 ====== ================================ ============== ======== ======== ======= ========== ===== ============
 
 .. _s1_synthesis.rst: s1_synthesis.rst
@@ -65,6 +66,7 @@ r11    `r11_signoff.rst`_               routed repair  +0.01    --       +0.06  
 .. _r10_signoff.rst: r10_signoff.rst
 .. _q1_repair_estimate.rst: q1_repair_estimate.rst
 .. _r11_signoff.rst: r11_signoff.rst
+.. _e6_eco.rst: e6_eco.rst
 .. _p1_p2_placement.rst: p1_p2_placement.rst
 .. _c1_stock_clock_tree.rst: c1_stock_clock_tree.rst
 .. _s2_scan.rst: s2_scan.rst

@@ -34,8 +34,29 @@ With the 722 cells of the repair that is 2,148 cells, 4.2% of A's 51,158 standar
 and the round's reroute had just begun. The run was stopped by hand at 23:55 UTC, and the ECO's first antenna round
 now repairs at the rule's own ratios, later rounds with the margin, as A's final stage does since q1 (ad6d6a0).
 
-Second attempt
-==============
+Second attempt, stopped
+=======================
 
 ``LEVELS=b make signoff`` in the same folder at ad6d6a0 (A's stages unchanged, taken over by content stamp), from
-00:00 UTC.
+00:00 UTC, six threads. The repair gave the same result (849 slews before, none after, 722 cells touched, 2,050 nets
+routed again), and the detailed routing again went from 27,035 violations to none in twelve passes (about 67
+minutes). The antenna rounds then ran::
+
+    [INFO ANT-0002] Found 69 net violations.
+    [INFO GRT-0015] Inserted 109 diodes.          (first round, at the rule's own ratios)
+    [INFO ANT-0002] Found 5 net violations.       (after 11 routing passes, 3,914 violations to none)
+    [INFO GRT-0015] Inserted 1303 diodes.         (second round, still at the 30% margin)
+
+722 + 109 + 1,303 is 2,134 cells, 4.17% of A's 51,158, over the 4% budget again, and the reroute of the second round,
+a possible third and B's sign-off would have run past the session. The run was stopped by hand at 01:51 UTC. Since
+d53f9be every antenna round of the ECO, the routed repair and A's final stage repairs at the rule's own ratios.
+
+What e6 shows
+=============
+
+- With the new trunk the ECO leaves no slew at 1.0 ns at its extraction, frozen root nets included. B's one
+  data-limit miss of run e3 (A's west root net at 1.066 ns) is therefore not expected on a B built on q1's database;
+  B's sign-off has not run on it to show it.
+- The ECO's repair itself touches 1.41% of A's cells (722 of 51,158). The antenna rounds decide whether the 4% budget
+  holds: 109 diodes at the rule's ratios, against 1,426 and 1,303 at the margin.
+- No B database was written, so no B figure of e6 stands in the README.

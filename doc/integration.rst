@@ -194,8 +194,9 @@ B, run e3
 ---------
 
 Run e3 is the ECO on run r7's A database, before the clock balance that run r7a added to A's final stage, so its
-tree is r7's and not the signed-off A's. Since B keeps A's tree, a B built on r7a's database is expected to follow
-r7a's clock figures instead. The clock arrival comes from ``scripts/clock_report.tcl`` with B's own extracted SPEF
+tree is r7's and not the signed-off A's; the A figures above are trial q1's, with the new trunk. Since B keeps A's
+tree, a B built on q1's database is expected to follow q1's clock figures instead. No B database has been written
+on q1's: run e6, the ECO on it, was stopped twice in its antenna rounds. The clock arrival comes from ``scripts/clock_report.tcl`` with B's own extracted SPEF
 files (both modes give the same figures), the means from its sign-off run. Values are in ns.
 
 ======== ============= =========== =========== ================ ================

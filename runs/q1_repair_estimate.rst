@@ -9,10 +9,11 @@ routing have the same inputs at both commits.
 
 How it ran: a fresh clone of 42fbfca whose build folder holds copies of r10's results and stamps up to the routed
 database. The repair stage was run at 21:25 UTC with the flow's own command line (``RUN_SCRIPT=flow/route_repair.tcl``,
-three threads, beside runs r11 and e6); its stamp was then written as make writes it, and ``NUM_CORES=4 make
-signoff`` at 21:56 built the final stage, the views, both sign-offs and the own scripts in that folder, the B ECO
-(run e6) beside A's sign-off. So q1 is in two pieces, as r7a was: r10 built the stages to detailed routing, q1 the
-rest.
+three threads, beside run r11 and a B ECO on r10's own final database, which was stopped at 21:57 before its
+routing ended, once q1's repair had shown the fix); its stamp was then written as make writes it, and ``NUM_CORES=4
+make signoff`` at about 22:00 built the final stage, the views, A's sign-off and the own scripts in that folder, and
+started the B ECO (run e6) beside A's sign-off. So q1 is in two pieces, as r7a was: r10 built the stages to detailed
+routing, q1 the rest.
 
 Repair on the routed database
 =============================

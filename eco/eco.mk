@@ -26,7 +26,7 @@ $(ECO_START)/6_final.odb: $(A_RESULTS)/6_final.gds
 	cp $(A_RESULTS)/6_final.odb $@
 
 # repair, legalization and incremental routing
-ECO_INPUTS = eco/eco.tcl eco/flow.sdc eco/func.sdc flow/config.mk flow/place.mk flow/layer_rc.tcl flow/padding.tcl
+ECO_INPUTS = eco/eco.tcl eco/eco_routed.tcl eco/flow.sdc eco/func.sdc flow/config.mk flow/place.mk flow/layer_rc.tcl flow/padding.tcl
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_START)/6_final.odb $(ECO_INPUTS)
 	@mkdir -p $(@D)

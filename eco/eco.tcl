@@ -229,6 +229,10 @@ while {[check_antennas] && $rounds < 3} {
   detailed_route {*}$route_args
   incr rounds
 }
+
+# routed check (eco/eco_routed.tcl)
+source eco/eco_routed.tcl
+
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]
 set violations 0
 if {[file exists $drc_report]} {

@@ -50,11 +50,15 @@ proc eco_routed_violations {} {
         + ([sta::worst_slack -min] < 0.0) + ([sta::worst_slack -max] < 0.0)}
 }
 
-# cells as they are now: master and location
+# cells as they are now: master, orientation and location
+proc eco_cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
+}
+
 proc eco_snapshot {} {
   set cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set cells [$inst getName] [eco_cell_state $inst]
   }
   return $cells
 }
@@ -64,7 +68,7 @@ proc eco_changed_since {snapshot} {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![dict exists $snapshot $name]
-        || [dict get $snapshot $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        || [dict get $snapshot $name] ne [eco_cell_state $inst]} {
       lappend changed $inst
     }
   }
@@ -139,8 +143,11 @@ while {[eco_routed_violations] > 0 && $eco_routed_rounds < 2} {
     lassign [dict get $::before $name] master orient x y
     lassign [$inst getLocation] new_x new_y
     if {abs($new_x - $x) + abs($new_y - $y) > 10 * $units} {
-      lassign [dict get $snapshot $name] now_master now_x now_y
+      # The orientation goes back too: a cell flipped into the wrong row orientation leaves its
+      # supply pins off the rails (PSM-0069 in trial e8a's first attempt).
+      lassign [dict get $snapshot $name] now_master now_orient now_x now_y
       $inst swapMaster [[ord::get_db] findMaster $now_master]
+      $inst setOrient $now_orient
       $inst setLocation $now_x $now_y
       incr put_back
     }

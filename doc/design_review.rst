@@ -27,7 +27,9 @@ DR-3             high     The stock clock tree takes 3.69 ns at the slow      Cl
                                                                                                                                0.559 ns at ss after the routed clock
                                                                                                                                balance, own clock report passes; trial q1
                                                                                                                                3.047 ns and 0.527 ns with the new trunk
-                                                                                                                               (run c9)
+                                                                                                                               (run c9); run r12 in one piece 3.067 ns,
+                                                                                                                               skew 0.651 ns at ss, open (pending row
+                                                                                                                               a_clock_skew_r12)
 DR-4             medium   A raw reset of one domain clears flops that the     Raw resets reach only synchronizers. Every       bench ``resets`` (each reset in each cycle
                           other domain is sampling, so a copy mixes old,      other register resets synchronously              of an AXI transfer and each clock phase),
                           default and metastable bits                                                                          sign-off crossings on the final netlist

@@ -47,6 +47,9 @@ e5     `e5_eco_trial.rst`_              B sign-off     +0.148   --       +0.021 
 q1     `q1_repair_estimate.rst`_        sign-off       +0.407   0.00     +0.077  0          0     339,134
 r11    `r11_signoff.rst`_               routed repair  +0.01    --       +0.06   0          --    --
 e6     `e6_eco.rst`_                    B ECO route    --       --       +0.06   --         --    --
+r12    `r12_signoff.rst`_               sign-off       +0.035   0.00     +0.055  0          0     336,529
+t18    `r12_signoff.rst`_               clock balance  --       --       +0.055  --         --    --
+e8     `e8_eco.rst`_                    B sign-off     +0.640   0.00     +0.066  --         0     342,609
 ====== ================================ ============== ======== ======== ======= ========== ===== ============
 
 .. _s1_synthesis.rst: s1_synthesis.rst
@@ -67,6 +70,8 @@ e6     `e6_eco.rst`_                    B ECO route    --       --       +0.06  
 .. _q1_repair_estimate.rst: q1_repair_estimate.rst
 .. _r11_signoff.rst: r11_signoff.rst
 .. _e6_eco.rst: e6_eco.rst
+.. _r12_signoff.rst: r12_signoff.rst
+.. _e8_eco.rst: e8_eco.rst
 .. _p1_p2_placement.rst: p1_p2_placement.rst
 .. _c1_stock_clock_tree.rst: c1_stock_clock_tree.rst
 .. _s2_scan.rst: s2_scan.rst

@@ -190,29 +190,26 @@ The Liberty models carry no clock uncertainty and no transition limit. Written f
 constraints give the same model apart from its name, so B's Liberty differs from A's only through B's cells. The hold
 uncertainty at the ports is the one that the top's constraints set.
 
-B, run e3
----------
+B, run e8 with trial e8a
+------------------------
 
-Run e3 is the ECO on run r7's A database, before the clock balance that run r7a added to A's final stage, so its
-tree is r7's and not the signed-off A's; the A figures above are trial q1's, with the new trunk. Since B keeps A's
-tree, a B built on q1's database is expected to follow q1's clock figures instead. No B database has been written
-on q1's: run e6, the ECO on it, was stopped twice in its antenna rounds. The clock arrival comes from ``scripts/clock_report.tcl`` with B's own extracted SPEF
-files (both modes give the same figures), the means from its sign-off run. Values are in ns.
+B is the ECO on trial q1's A database (run e8) with the ECO's routed check applied to it (trial e8a), so its tree is
+q1's. The clock arrival comes from ``scripts/clock_report.tcl`` with B's own extracted SPEF files (both modes give
+the same figures), the means from its sign-off run. Values are in ns.
 
 ======== ============= =========== =========== ================ ================
 Corner   ``clk`` mean  ``clk``     ``clk``     ``ctrl_clk``     ``ctrl_clk``
          arrival       latest      skew        latest           skew
 ======== ============= =========== =========== ================ ================
-ss       2.87          3.27        0.74        3.29             0.30
-tt       1.59          1.83        0.43        1.82             0.18
-ff       1.04          1.19        0.28        1.21             0.12
+ss       2.72          3.05        0.51        2.96             0.30
+tt       1.51          1.69        0.29        1.64             0.15
+ff       1.00          1.12        0.21        1.10             0.09
 ======== ============= =========== =========== ================ ================
 
-The skew at ss misses the specification's 0.6 ns on r7's tree. B's power on the workload is 110.2 mW and its IR drop
-0.0355% per rail. The ECO added 289 cells (buffers and antenna diodes), resized 651 and moved 284 by at most 10 um;
-pins, pin order, outline, clock tree, logic and the grid's met5 and via4 are unchanged, and B's abstract LEF is r7's
-A abstract line for line apart from the block's name (compared on the two views of r7 and e3). The loads of A's west
-root net reach 1.066 ns at ss, over B's 1.0 ns transition limit.
+B's power on the workload is 110.2 mW and its IR drop 0.0355% per rail. The ECO added 89 buffers and 117 antenna
+diodes, resized 642 cells and moved 251, 1.66% of A's 51,158 standard cells, none by more than 9.620 um; pins, pin
+order, outline, clock tree, logic and the grid are unchanged, and B's abstract LEF is q1's A abstract line for line
+apart from the block's name (compared on the two views in q1's clone). Every data net meets 1.0 ns at every corner.
 
 Views
 =====

@@ -50,6 +50,8 @@ e6     `e6_eco.rst`_                    B ECO route    --       --       +0.06  
 r12    `r12_signoff.rst`_               sign-off       +0.035   0.00     +0.055  0          0     336,529
 t18    `r12_signoff.rst`_               clock balance  --       --       +0.055  --         --    --
 e8     `e8_eco.rst`_                    B sign-off     +0.640   0.00     +0.066  --         0     342,609
+e8a    `e8_eco.rst`_                    B sign-off     +0.640   0.00     +0.066  --         0     342,646
+v2     `v2_release.rst`_                release bars   --       --       --      --         --    --
 ====== ================================ ============== ======== ======== ======= ========== ===== ============
 
 .. _s1_synthesis.rst: s1_synthesis.rst
@@ -72,6 +74,7 @@ e8     `e8_eco.rst`_                    B sign-off     +0.640   0.00     +0.066 
 .. _e6_eco.rst: e6_eco.rst
 .. _r12_signoff.rst: r12_signoff.rst
 .. _e8_eco.rst: e8_eco.rst
+.. _v2_release.rst: v2_release.rst
 .. _p1_p2_placement.rst: p1_p2_placement.rst
 .. _c1_stock_clock_tree.rst: c1_stock_clock_tree.rst
 .. _s2_scan.rst: s2_scan.rst
@@ -90,7 +93,7 @@ e8     `e8_eco.rst`_                    B sign-off     +0.640   0.00     +0.066 
 .. _r5_clean_signoff.rst: r5_clean_signoff.rst
 
 Functional checks are recorded in `f1_function.rst`_ and, for the SRAM access schedule and the reset phases, in
-`f2_mutants.rst`_. ``runs/signoff.csv`` holds the figures of trial q1 (A) and run e3 (B) as
+`f2_mutants.rst`_. ``runs/signoff.csv`` holds the figures of trial q1 (A) and trial e8a (B) as
 ``signoff run --record`` wrote them, and the sign-off command compares later runs against it.
 
 .. _f1_function.rst: f1_function.rst

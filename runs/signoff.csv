@@ -16,16 +16,16 @@ camaqua_irr,timed_endpoints,16309
 camaqua_irr,wire_length_um,2.32353e+06
 camaqua_irr_b,bench_first_point_cycles,12
 camaqua_irr_b,bench_profile_cycles,1048
-camaqua_irr_b,cell_area_um2,347628
+camaqua_irr_b,cell_area_um2,342646
 camaqua_irr_b,core_area_um2,4.95212e+06
 camaqua_irr_b,die_area_um2,4.99691e+06
 camaqua_irr_b,excepted_endpoints,78
 camaqua_irr_b,exceptions,8
-camaqua_irr_b,hold_slack_ns,0.014725
+camaqua_irr_b,hold_slack_ns,0.066467
 camaqua_irr_b,max_delays_ns,18
 camaqua_irr_b,period_ns,12
-camaqua_irr_b,power_mw,110.159
-camaqua_irr_b,setup_slack_ns,0.5507
+camaqua_irr_b,power_mw,110.244
+camaqua_irr_b,setup_slack_ns,0.640386
 camaqua_irr_b,synth_cells,44537
-camaqua_irr_b,timed_endpoints,16325
-camaqua_irr_b,wire_length_um,2.3097e+06
+camaqua_irr_b,timed_endpoints,16309
+camaqua_irr_b,wire_length_um,2.30809e+06

@@ -6,8 +6,8 @@ Run r12 is ``make signoff NUM_CORES=14 ECO_CORES=8`` (both levels, the default `
 of commit ba4f1b7 with an empty build folder, started at 03:20 UTC. ba4f1b7 carries the new trunk (record c9), the
 routed repair that estimates its new nets (record q1) and antenna rounds at the rule's own ratios in the routed
 repair, the final stage and the ECO (d53f9be). It is the fourth attempt at one ``make signoff`` in one piece, after
-r8, r10 and r11. Beside it ran run e8 (the B ECO on q1's database, four threads, until 06:55 UTC) and B's sign-off
-of e8 (from 06:56 UTC).
+r8, r10 and r11. Beside it ran run e8 (the B ECO on q1's database, four threads, until 06:55 UTC), B's sign-off of
+e8 (06:56 to 07:49), trial e8a and its B steps (07:58 to 09:31), and the release runs of record v2 (07:34 to 09:18).
 
 A build
 =======
@@ -114,4 +114,50 @@ r12's final A database, cells coloured by unit.
 B
 =
 
-B_PLACEHOLDER
+B's ECO (ba4f1b7's script, without the routed check that 31678b0 added) started beside A's sign-off at 07:00 UTC
+with eight threads and wrote B's database at 09:13::
+
+    Before ECO: 819 slew and 0 capacitance violations
+    worst slack max 0.03
+    worst slack min 0.04
+    After repair: 0 slew and 0 capacitance violations
+    worst slack max 0.73
+    worst slack min 0.04
+    ECO cells added, resized or moved: 754
+    Rerouted nets: 2180
+    [INFO ANT-0002] Found 64 net violations.
+    [INFO GRT-0015] Inserted 90 diodes.
+    [INFO ANT-0002] Found 6 net violations.
+    [INFO GRT-0015] Inserted 15 diodes.
+    [INFO ANT-0002] Found 0 net violations.
+
+B's moves check passed (1.68% touched, 859 of 51,009, largest move 9.120 um, grid unchanged), its planted-fault
+cases and views passed. B's sign-off::
+
+    FAIL  electrical   17 of 19 items passed, 278 s
+            fail slew/func/ss_100C_1v60: 13 pins over; worst u_registers/_2689_/C1 1.147 ns (at most 1), u_registers/_2688_/Y 1.147 ns (at most 1)
+            fail slew/shift/ss_100C_1v60: 13 pins over; worst u_registers/_2689_/C1 1.147 ns (at most 1), u_registers/_2688_/Y 1.147 ns (at most 1)
+    PASS  slack        45 of 45 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  lvs          11 of 11 items passed
+
+    SIGNOFF FAIL camaqua_irr_b (not signed off): 28 passed; failed: electrical; not applicable: lock, rebuilt, levels, faults, record
+
+Every other check passed: equivalence, frozen, DRC, LVS, antennas, setup +0.555 ns at ss, hold +0.033 ns at ff with
+60 ps, port band 0.303 ns, tt clock-pin slew 127.4 ps, power 109.8 mW. The 13 pins are register-file nets, the same
+kind and the same cause as run e8's 19 (record e8): the ECO of ba4f1b7 judges its nets before routing only. The
+routed check of 31678b0 and 9a87531, which closed e8's 19 pins in trial e8a, has not run on r12's database. B's
+scan, four-state and hold-buffer (0.29%) scripts passed; its clock report failed, as A's tree is frozen: clk skew
+0.659 ns at ss (insertion 3.072 ns), 0.354 ns at tt, 0.235 ns at ff.
+
+Verdict of r12
+==============
+
+``make signoff`` ended at 10:10 UTC, 6 h 50 min after the start::
+
+    missed: clock b_signoff b_clock
+    14 passed, 3 failed
+
+A: ``SIGNOFF PASS`` in one piece, clk skew at ss 0.651 ns over the 0.6 ns target (pending row
+``a_clock_skew_r12``). B: ``SIGNOFF FAIL`` on 13 slews up to 1.147 ns, which the ECO's routed check addresses, and
+the same skew through the frozen tree. The signed-off and released levels remain q1 (A) and e8 with e8a (B).

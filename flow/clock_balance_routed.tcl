@@ -16,6 +16,7 @@
 
 set balance_target 0.55
 set balance_hold_margin 0.03
+set balance_setup_margin 0.02
 set balance_ladder {sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
 set balance_steps 24
 set balance_slack 0.010
@@ -59,7 +60,7 @@ proc open_branch {latest target finished} {
       break
     }
     set branch [branch_of $pin]
-    if {$branch ne "" && [lsearch $finished [get_full_name $branch]] < 0} {
+    if {$branch ne "" && [lsearch -exact $finished [get_full_name $branch]] < 0} {
       return [list $pin $branch]
     }
   }
@@ -90,8 +91,11 @@ proc clock_input {cell} {
 lassign [clock_window] earliest latest first
 set hold [hold_slack]
 set hold_floor [expr {min($hold, $balance_hold_margin)}]
-puts [format "Clock balance on the routed database: clk %.3f to %.3f ns, skew %.3f ns, hold %.3f ns" \
-        $earliest $latest [expr {$latest - $earliest}] $hold]
+# A step delays the registers that its pins launch from as well: setup at the slow corner keeps
+# balance_setup_margin, or what it had if less.
+set setup_floor [expr {min([worst_slack -max], $balance_setup_margin)}]
+puts [format "Clock balance on the routed database: clk %.3f to %.3f ns, skew %.3f ns, hold %.3f ns, setup %.3f ns" \
+        $earliest $latest [expr {$latest - $earliest}] $hold [worst_slack -max]]
 
 set balanced {}
 set finished {}
@@ -121,13 +125,14 @@ for {set step 0} {$step < $balance_steps && $latest - $earliest > $balance_targe
   replace_cell $name $next
   lassign [clock_window] new_earliest new_latest new_first
   set new_hold [hold_slack]
+  set new_setup [worst_slack -max]
   if {$new_latest > $latest + 0.001 || $new_latest - $new_earliest > $latest - $earliest + $balance_slack \
-        || $new_hold < $hold_floor} {
+        || $new_hold < $hold_floor || $new_setup < $setup_floor} {
     replace_cell $name $master
     clock_window
     lappend finished $name
-    puts [format "Clock balance: %s to %s taken back (skew %.3f ns, latest %.3f ns, hold %.3f ns)" \
-            $name $next [expr {$new_latest - $new_earliest}] $new_latest $new_hold]
+    puts [format "Clock balance: %s to %s taken back (skew %.3f ns, latest %.3f ns, hold %.3f ns, setup %.3f ns)" \
+            $name $next [expr {$new_latest - $new_earliest}] $new_latest $new_hold $new_setup]
     continue
   }
   dict set balanced $name $next
@@ -157,3 +162,181 @@ if {[llength $history] > $best_count} {
 }
 puts [format "Clock balance: %d branches stepped, clk %.3f to %.3f ns, skew %.3f ns, hold %.3f ns" \
         [dict size $balanced] $earliest $latest [expr {$latest - $earliest}] $hold]
+
+# Leaves
+# A branch whose own pins span the window cannot be stepped: on run r12's repaired database, after
+# twelve branch steps (0.712 -> 0.629 ns), the earliest pins were each the only load of a small leaf
+# (clock_leaf_878, a clkbuf_4 with one register, 2.438 ns) under branches whose other leaves reach
+# the late end (clock_branch_105 moved the latest pin 3.067 -> 3.148 ns). The leaf above the
+# earliest pin is then stepped alone: a clkbuf up the same ladder of delay buffers. A clock gate
+# cannot be slowed by its size (on r12's database, sdlclkp_4 -> sdlclkp_2 made its own register 12 ps
+# earlier, with less load on its branch), so a delay buffer is put between the gate and its
+# registers, and steps up the ladder after that. Only leaves with few loads are stepped, and a step
+# must not raise any of their pins' clock slew above the slowest clock-pin slew that the tree has
+# before the balance, so that the clock-pin slew limit keeps its margin. A step stays on the same
+# terms as a branch step, with leaf_slack in place of balance_slack.
+set leaf_max_loads 4
+set leaf_steps 48
+set leaf_slack 0.025
+
+proc sink_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set slew [get_property $pin slew_max_rise]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+set ::clock_pins_only {}
+foreach item $::clock_arrivals {
+  lappend ::clock_pins_only [lindex $item 1]
+}
+set slew_ceiling [sink_slew $::clock_pins_only]
+
+# The earliest pin whose leaf is open, with the leaf's clock pins
+proc open_leaf {latest target finished max_loads} {
+  foreach item $::clock_arrivals {
+    lassign $item arrival pin
+    if {$latest - $arrival <= $target} {
+      break
+    }
+    if {[catch {driver_of $pin} leaf] || [llength $leaf] != 1} {
+      continue
+    }
+    set name [get_full_name $leaf]
+    if {[lsearch -exact $finished $name] >= 0} {
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+    if {[llength $loads] > $max_loads} {
+      continue
+    }
+    return [list $pin $leaf $loads]
+  }
+  return {}
+}
+
+# A delay buffer after a clock gate, at its first register, driving all the gate's registers; the
+# buffer's name is returned
+proc insert_delay {gate loads cell name} {
+  set net [get_nets -of_objects [lindex $loads 0]]
+  set load_inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]]
+  lassign [$load_inst getLocation] x y
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins $loads \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+  # The tool puts the module's path ahead of the name and a number after it.
+  set buffer [get_full_name [driver_of [lindex $loads 0]]]
+  if {![string match *$name* $buffer] || [$block findInst $buffer] eq "NULL"} {
+    error "insert_buffer made no $name"
+  }
+  return $buffer
+}
+
+# ... and out again: its registers go back on the gate's net.
+proc remove_delay {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+set leaf_history {}
+set leaf_best_skew [expr {$latest - $earliest}]
+set leaf_best_count 0
+set leaf_finished {}
+set inserted 0
+for {set step 0} {$step < $leaf_steps && $latest - $earliest > $balance_target} {incr step} {
+  set open [open_leaf $latest $balance_target $leaf_finished $leaf_max_loads]
+  if {$open eq {}} {
+    puts "Clock balance: no open leaf with at most $leaf_max_loads loads above a pin more than $balance_target ns ahead of the latest"
+    break
+  }
+  lassign $open first leaf loads
+  set name [get_full_name $leaf]
+  set master [get_property $leaf ref_name]
+  set rung [lsearch $balance_ladder $master]
+  if {[regexp {__clkbuf_} $master]} {
+    set next [lindex $balance_ladder 0]
+    replace_cell $name $next
+    set entry [list replace $name $master [dict exists $balanced $name]]
+  } elseif {$rung >= 0 && $rung < [llength $balance_ladder] - 1} {
+    set next [lindex $balance_ladder [expr {$rung + 1}]]
+    replace_cell $name $next
+    set entry [list replace $name $master [dict exists $balanced $name]]
+  } elseif {[regexp {__sdlclkp_} $master]} {
+    set next [lindex $balance_ladder 0]
+    set buffer [insert_delay $leaf $loads $next clock_balance_delay_$inserted]
+    incr inserted
+    set entry [list insert $buffer]
+    lappend leaf_finished $name
+    set name $buffer
+  } else {
+    puts "Clock balance: no step left at leaf $name ($master) above [get_full_name $first]"
+    lappend leaf_finished $name
+    continue
+  }
+  lassign [clock_window] new_earliest new_latest new_first
+  set new_hold [hold_slack]
+  set new_slew [sink_slew $loads]
+  set new_setup [worst_slack -max]
+  if {$new_latest > $latest + 0.001 || $new_latest - $new_earliest > $latest - $earliest + $leaf_slack \
+        || $new_hold < $hold_floor || $new_setup < $setup_floor || $new_slew > $slew_ceiling} {
+    if {[lindex $entry 0] eq "insert"} {
+      remove_delay $name
+    } else {
+      replace_cell $name $master
+    }
+    clock_window
+    lappend leaf_finished $name
+    puts [format "Clock balance: leaf %s to %s taken back (skew %.3f ns, latest %.3f ns, hold %.3f ns, setup %.3f ns, slew %.3f ns)" \
+            $name $next [expr {$new_latest - $new_earliest}] $new_latest $new_hold $new_setup $new_slew]
+    continue
+  }
+  lappend leaf_history $entry
+  dict set balanced $name $next
+  lassign [list $new_earliest $new_latest $new_first $new_hold] earliest latest first hold
+  if {$latest - $earliest < $leaf_best_skew} {
+    set leaf_best_skew [expr {$latest - $earliest}]
+    set leaf_best_count [llength $leaf_history]
+  }
+  puts [format "Clock balance: leaf %s to %s, skew %.3f ns, hold %.3f ns, slew %.3f ns" \
+          $name $next [expr {$latest - $earliest}] $hold $new_slew]
+}
+
+# Leaf steps after the smallest skew are undone, last first.
+for {set i [expr {[llength $leaf_history] - 1}]} {$i >= $leaf_best_count} {incr i -1} {
+  set entry [lindex $leaf_history $i]
+  if {[lindex $entry 0] eq "insert"} {
+    set name [lindex $entry 1]
+    remove_delay $name
+    dict unset balanced $name
+    puts "Clock balance: delay $name taken out"
+    continue
+  }
+  lassign $entry kind name master listed
+  replace_cell $name $master
+  if {$listed} {
+    dict set balanced $name $master
+  } else {
+    dict unset balanced $name
+  }
+  puts "Clock balance: leaf $name back to $master"
+}
+if {[llength $leaf_history] > $leaf_best_count} {
+  lassign [clock_window] earliest latest first
+  set hold [hold_slack]
+}
+puts [format "Clock balance: %d leaf steps kept, %d cells stepped or added in all, clk %.3f to %.3f ns, skew %.3f ns, hold %.3f ns, setup %.3f ns" \
+        $leaf_best_count [dict size $balanced] $earliest $latest [expr {$latest - $earliest}] $hold [worst_slack -max]]

@@ -2,8 +2,17 @@
 # final stage
 
 source [file join [file dirname [info script]] displacement.tcl]
-source [file join [file dirname [info script]] clock_balance_routed.tcl]
 set block [ord::get_db_block]
+
+# The incremental global route starts ahead of every edit, as in the B stepping's ECO (eco/eco.tcl),
+# so that it routes each net that an edit touches. Started after the balance, in run r13, it left
+# four of the balance's new delay-buffer nets without guides, and they stayed open after detailed
+# routing (sign-off's routing, parasitics and LVS). Fill comes out first, so that the wider delay
+# buffers and the diodes find room.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+source [file join [file dirname [info script]] clock_balance_routed.tcl]
 
 # antennas
 # The routed repair ends its antenna rounds after three. In run r7 that left one net, u_trellis/net8435:
@@ -14,14 +23,7 @@ set antennas [check_antennas]
 puts "Antenna nets on the repaired database: $antennas"
 
 if {[dict size $balanced] > 0 || $antennas > 0} {
-  # The incremental global route gives the detailed router and repair_antennas the routes of the
-  # loaded database, as in the B stepping's ECO (eco/eco.tcl), with the flow's routing layers. Fill
-  # comes out first, so that the wider delay buffers and the diodes find room.
-  remove_fillers
-  source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
-
-  # legalize the stepped branches
+  # legalize the stepped and added cells
   mark_locations
   set locked {}
   foreach inst [$block getInsts] {
@@ -37,7 +39,7 @@ if {[dict size $balanced] > 0 || $antennas > 0} {
   }
   report_displacement "clock balance" 10.0
 
-  # reroute their nets
+  # reroute their nets; a new delay buffer's output net has no wire yet
   set rerouted 0
   dict for {name master} $balanced {
     foreach iterm [[$block findInst $name] getITerms] {
@@ -75,6 +77,12 @@ if {[dict size $balanced] > 0 || $antennas > 0} {
     puts "Antenna nets after round $rounds: $antennas"
   }
 
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+} else {
+  # nothing changed: the routes stand, and the fill goes back
+  global_route -end_incremental
   filler_placement $::env(FILL_CELLS)
   global_connect
   write_db $::env(RESULTS_DIR)/6_1_fill.odb

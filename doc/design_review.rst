@@ -28,8 +28,10 @@ DR-3             high     The stock clock tree takes 3.69 ns at the slow      Cl
                                                                                                                                balance, own clock report passes; trial q1
                                                                                                                                3.047 ns and 0.527 ns with the new trunk
                                                                                                                                (run c9); run r12 in one piece 3.067 ns,
-                                                                                                                               skew 0.651 ns at ss, open (pending row
-                                                                                                                               a_clock_skew_r12)
+                                                                                                                               skew 0.651 ns at ss; with leaf steps in
+                                                                                                                               the balance, run r14 (f0e6a3b, r12's
+                                                                                                                               stages to the routed repair) 3.067 ns and
+                                                                                                                               0.553 ns at ss, own clock report passes
 DR-4             medium   A raw reset of one domain clears flops that the     Raw resets reach only synchronizers. Every       bench ``resets`` (each reset in each cycle
                           other domain is sampling, so a copy mixes old,      other register resets synchronously              of an AXI transfer and each clock phase),
                           default and metastable bits                                                                          sign-off crossings on the final netlist

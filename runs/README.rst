@@ -52,6 +52,9 @@ t18    `r12_signoff.rst`_               clock balance  --       --       +0.055 
 e8     `e8_eco.rst`_                    B sign-off     +0.640   0.00     +0.066  --         0     342,609
 e8a    `e8_eco.rst`_                    B sign-off     +0.640   0.00     +0.066  --         0     342,646
 v2     `v2_release.rst`_                release bars   --       --       --      --         --    --
+t19    `r14_signoff.rst`_               clock balance  --       --       +0.056  --         --    --
+r13    `r14_signoff.rst`_               sign-off       +0.034   0.00     +0.058  0          0     336,677
+r14    `r14_signoff.rst`_               sign-off       +0.034   0.00     +0.058  0          0     336,677
 ====== ================================ ============== ======== ======== ======= ========== ===== ============
 
 .. _s1_synthesis.rst: s1_synthesis.rst
@@ -75,6 +78,7 @@ v2     `v2_release.rst`_                release bars   --       --       --     
 .. _r12_signoff.rst: r12_signoff.rst
 .. _e8_eco.rst: e8_eco.rst
 .. _v2_release.rst: v2_release.rst
+.. _r14_signoff.rst: r14_signoff.rst
 .. _p1_p2_placement.rst: p1_p2_placement.rst
 .. _c1_stock_clock_tree.rst: c1_stock_clock_tree.rst
 .. _s2_scan.rst: s2_scan.rst

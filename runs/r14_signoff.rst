@@ -1,0 +1,116 @@
+==================================================================
+r13 and r14: make signoff with leaf steps in the clock balance
+==================================================================
+
+Runs r13 and r14 are ``make signoff NUM_CORES=14 ECO_CORES=8`` (both levels) in a clone of the project with a copy of
+run r12's A build folder (``build/flow``; r12 built it from an empty folder at ba4f1b7, record r12). Between ba4f1b7
+and the two commits only the final stage's scripts (``flow/clock_balance_routed.tcl``, ``flow/final_eco.tcl``), the
+ECO's scripts and the documents changed, so the content stamps kept r12's stages from synthesis to the routed repair
+as they were, and make ran the final stage and everything after it anew. Neither run is one piece from an empty
+build folder; r12 is the last such run.
+
+Trial t19 (the final stage's balance alone on r12's repaired database, in a folder of its own, before r13) tried the
+leaf steps; its figures are those of the balance in r13 and r14 below.
+
+r13 at a6dc4c5
+==============
+
+a6dc4c5 adds leaf steps to the clock balance: after the branch steps, the leaf above the earliest pin is stepped
+alone (a clkbuf up the ladder of clock delay buffers; after a clock gate a clkdlybuf4s15_2 is put in between the
+gate and its registers, since a smaller gate is faster), for leaves with at most four loads, with no clock-pin slew
+above the slowest that the tree has before the balance, and with setup kept at 20 ps or what it had. Started at
+11:04 UTC.
+
+The final stage (1,110 s) balanced clk from 0.712 to 0.552 ns at ss (below). A's sign-off::
+
+    FAIL  parasitics   0 of 3 items passed, 477 s
+    FAIL  routing      5 of 6 items passed, 646 s
+    FAIL  lvs          10 of 11 items passed, 1638 s
+    SIGNOFF FAIL camaqua_irr (not signed off): 25 passed; failed: routing, lvs, parasitics; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+All three on the same four nets, the output nets of four of the eight new delay buffers::
+
+    opens: 4 of 49093 signal nets open: u_egress/clock_balance_delay_3_net8466 (u_egress/clock_balance_delay_38475/X
+    on li1 at 2510.912 825.817 um does not reach u_egress/g_entry[1].value[21]$_DFF_P_/CLK), ...
+
+Cause: the final stage started the incremental global route after the balance had put the buffers in, so their new
+nets were not among the nets that it routed again, and the detailed router had no guides for them. f0e6a3b starts
+the incremental global route (after fill removal) ahead of the balance, as the B stepping's ECO does before its
+edits. r13 was stopped at 12:25 UTC, its ECO one hour in.
+
+r14 at f0e6a3b
+==============
+
+Started at 12:25 UTC in r13's folder; the final stage ran again, since its scripts changed.
+
+A build
+-------
+
+============================= ===================================================================== ==========
+Stage                         Result                                                                Time
+============================= ===================================================================== ==========
+Synthesis to routed repair    r12's, unchanged (record r12)                                         --
+Final stage                   clock balance 0.712 -> 0.552 ns at ss (12 branches, then 42 leaf      14 min
+                              steps, 8 of them new delay buffers; 54 cells in all); 27 cells moved
+                              in legalization, longest 5.5 um; 74 nets routed again (101, 20, 7,
+                              0 violations); one antenna net, 1 diode, then none; fill
+Report and GDS                                                                                      6 min
+============================= ===================================================================== ==========
+
+The balance, from the final stage's log (``6_1_fill.log``)::
+
+    Clock balance on the routed database: clk 2.355 to 3.067 ns, skew 0.712 ns, hold 0.055 ns, setup 0.053 ns
+    Clock balance: clock_branch_115 to sky130_fd_sc_hd__clkdlybuf4s15_2, skew 0.691 ns, hold 0.055 ns
+    ...
+    Clock balance: clock_branch_105 to sky130_fd_sc_hd__clkdlybuf4s15_2 taken back (skew 0.705 ns, latest 3.148 ns, hold 0.055 ns, setup 0.089 ns)
+    ...
+    Clock balance: 12 branches stepped, clk 2.438 to 3.067 ns, skew 0.629 ns, hold 0.055 ns
+    Clock balance: leaf clock_leaf_878 to sky130_fd_sc_hd__clkdlybuf4s15_2, skew 0.624 ns, hold 0.055 ns, slew 0.041 ns
+    Clock balance: leaf u_window/clock_balance_delay_08472 to sky130_fd_sc_hd__clkdlybuf4s15_2, skew 0.616 ns, hold 0.055 ns, slew 0.038 ns
+    ...
+    Clock balance: leaf clock_far_u_row_sram_4_u_macro_clk1 to sky130_fd_sc_hd__clkdlybuf4s15_2, skew 0.552 ns, hold 0.056 ns, slew 0.132 ns
+    Clock balance: leaf u_egress/clock_balance_delay_78479 to sky130_fd_sc_hd__clkdlybuf4s15_2, skew 0.552 ns, hold 0.056 ns, slew 0.038 ns
+    Clock balance: no open leaf with at most 4 loads above a pin more than 0.55 ns ahead of the latest
+    Clock balance: 42 leaf steps kept, 54 cells stepped or added in all, clk 2.515 to 3.067 ns, skew 0.552 ns, hold 0.056 ns, setup 0.035 ns
+
+The early pins were single registers on small leaves (clkbuf_2 and clkbuf_4 with one to three loads) and on clock
+gates with one register, under branches whose other leaves reach the late end. The late end, 3.067 ns, is the
+u_window gates under clock_branch_46 (sdlclkp_4 with four registers each), which the balance leaves as they are.
+
+A sign-off
+----------
+
+Views passed (280 s). ``signoff run signoff/camaqua_irr.toml`` on the final database, 12:50 to 13:33 UTC::
+
+    PASS  parasitics   3 of 3 items passed, 372 s
+    PASS  electrical   19 of 19 items passed, 373 s
+    PASS  slack        45 of 45 items passed, 375 s
+    PASS  clocks       16 of 16 items passed, 560 s
+    PASS  routing      6 of 6 items passed, 610 s
+    PASS  lvs          11 of 11 items passed, 1620 s
+    PASS  drc          3 of 3 items passed, 2564 s
+    SIGNOFF PASS camaqua_irr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Figures: setup +0.034 ns at ss (func), hold +0.058 ns at ff, port register band 0.244 ns, tt clock-pin slew
+128.6 ps, power 109.7 mW, IR drop 0.0355%, 51,018 placed cells, cell area 336,677 um2, wire 2,303,176 um, mutants
+29 of 30 and 19 of 20.
+
+Own scripts:
+
+=================== ======== ==================================================================================
+Step                Verdict  Figures
+=================== ======== ==================================================================================
+scan                pass     8 chains of 418 to 504 flops (3,432) shift their patterns, no mismatch
+fourstate           pass     no control output unknown after reset (2,202 edges checked)
+clock               pass     clk at ss: insertion 3.067 ns, skew 0.553 ns, func and shift; tt 1.711 / 0.310 ns;
+                             ff 1.124 / 0.208 ns; ctrl_clk ss 2.983 / 0.320 ns, tt 1.657 / 0.165 ns
+hold                pass     0.30% of the standard-cell area (100 hold buffers)
+floorplan           pass     floorplan check on the final database
+=================== ======== ==================================================================================
+
+So A passes the sign-off command and every own script at f0e6a3b. The clock report's 0.553 ns (ss alone) agrees
+with the balance's 0.552 ns (slow and fast loaded, the repair's extraction) to 1 ps.
+
+.. image:: r14_units.png
+
+r14's final A database, cells coloured by unit.

@@ -111,6 +111,41 @@ floorplan           pass     floorplan check on the final database
 So A passes the sign-off command and every own script at f0e6a3b. The clock report's 0.553 ns (ss alone) agrees
 with the balance's 0.552 ns (slow and fast loaded, the repair's extraction) to 1 ps.
 
+Release bars
+------------
+
+``signoff run signoff/camaqua_irr.toml --release -D flow=build/flow -j 4 --out build/release/camaqua_irr`` on r14's
+final A database, beside B's ECO, 13:42 to 14:19 UTC::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS camaqua_irr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The record check compared r14's figures with ``runs/signoff.csv`` (trial q1's A rows) and passed.
+
 .. image:: r14_units.png
 
 r14's final A database, cells coloured by unit.
+
+B
+=
+
+B's ECO (f0e6a3b's script, with the routed check) started beside A's sign-off at 12:45 UTC with eight threads, on
+r14's final A database. It had not finished when this record was written (16:30 UTC) and was stopped unfinished, so
+r14 gives no B sign-off. Its log up to then (``6_0_eco.log``)::
+
+    Before ECO: 819 slew and 0 capacitance violations
+    After repair: 0 slew and 0 capacitance violations
+    Rerouted nets: 2180
+    [INFO ANT-0002] Found 66 net violations.     (first antenna round: 92 diodes)
+    [INFO ANT-0002] Found 3 net violations.      (second round: 5 diodes)
+    [INFO ANT-0002] Found 0 net violations.
+    After routing: 8 slew and 0 capacitance violations
+    Routed round 1: 0 slew and 0 capacitance violations
+    Routed round 1: 3 cells put back over 10 um from their place in A
+    Routed round 1: 11 cells changed, 42 nets routed again
+
+The routed check found 8 pins over the limit after routing (e8 had 19, r12's B 13) and repaired them. Its detailed
+route of the 42 nets, without pin access, began at 1,091 violations and stood at 11 after 20 passes at 16:30 UTC.
+Trial e8a's routed check on e8's database, the same script, routed its 27 nets clean. B in one piece from A
+therefore stays open: pending row ``b_one_piece_r12`` keeps r12's B figures.
+

@@ -130,8 +130,8 @@ B
 =
 
 B's ECO (f0e6a3b's script, with the routed check) started beside A's sign-off at 12:45 UTC with eight threads, on
-r14's final A database. It had not finished when this record was written (16:30 UTC) and was stopped unfinished, so
-r14 gives no B sign-off. Its log up to then (``6_0_eco.log``)::
+r14's final A database. It had not finished at 16:42 UTC, when this record was written, and was stopped unfinished,
+so r14 gives no B sign-off. Its log up to then (``6_0_eco.log``)::
 
     Before ECO: 819 slew and 0 capacitance violations
     After repair: 0 slew and 0 capacitance violations
@@ -143,9 +143,17 @@ r14 gives no B sign-off. Its log up to then (``6_0_eco.log``)::
     Routed round 1: 0 slew and 0 capacitance violations
     Routed round 1: 3 cells put back over 10 um from their place in A
     Routed round 1: 11 cells changed, 42 nets routed again
+    After routed round 1: 2 slew and 0 capacitance violations
+    [INFO RSZ-0039] Resized 3 instances.
+    Routed round 2: 0 slew and 0 capacitance violations
+    Routed round 2: 3 cells put back over 10 um from their place in A
+    Routed round 2: 0 cells changed, 0 nets routed again
 
-The routed check found 8 pins over the limit after routing (e8 had 19, r12's B 13) and repaired them. Its detailed
-route of the 42 nets, without pin access, began at 1,091 violations and stood at 11 after 20 passes at 16:30 UTC.
-Trial e8a's routed check on e8's database, the same script, routed its 27 nets clean. B in one piece from A
+The routed check found 8 pins over the limit after routing (e8 had 19, r12's B 13). Its first round repaired them,
+and its detailed route of the 42 changed nets, without pin access, went from 1,091 violations to none in 22 passes.
+After that reroute, 2 pins were over the limit again. The second round resized 3 cells, and
+legalization moved them up to 18.3 um; the put-back rule returned all three to their A master and place, so the
+round changed nothing and the ECO would end with those 2 pins over 1.0 ns at its own extraction. This is a
+weakness of the routed check: a fix that legalization carries over 10 um is undone and nothing takes its place.
+Trial e8a's routed check on e8's database, the same script, closed its 19 pins in one round. B in one piece from A
 therefore stays open: pending row ``b_one_piece_r12`` keeps r12's B figures.
-

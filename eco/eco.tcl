@@ -231,6 +231,9 @@ while {[check_antennas] && $rounds < 3} {
 }
 
 # routed check (eco/eco_routed.tcl)
+# The routed database is kept ahead of the check, so that a change to the check can be tried on it
+# without routing the ECO again.
+write_db $::env(RESULTS_DIR)/6_0_eco_routed_start.odb
 source eco/eco_routed.tcl
 
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]

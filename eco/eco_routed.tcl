@@ -10,7 +10,15 @@
 # (u_registers/net6246, a buf_4 into six loads, 1.082 ns at ss). Here the routed database is
 # extracted as sign-off extracts it, and a slew, capacitance or hold violation left is repaired
 # once more: the changed cells are legalized with every other cell locked, a resized cell that the
-# placer takes over 10 um from its place in A is put back, and the changed nets are routed again.
+# placer takes over 10 um from its place in A is put back and kept from resizing, repair runs again
+# so that it buffers that cell's net instead, and the changed nets are routed again.
+#
+# In run r14's B the put-back alone undid the whole second round: repair resized the same three
+# drivers again, the placer took them 18.3 um away, and all three went back, which left two slews
+# over 1.0 ns. The pre-route rounds of eco/eco.tcl keep a put-back cell from resizing in the same way.
+# Trial t20 ran these passes on r14's A database with B's limits, without routing: the first pass put
+# back five cells, which stayed dont_touch through the second pass. The check runs at most three
+# rounds, since each reroute can leave a few pins over the limit again (r14's B: 8, then 2).
 
 set eco_rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
@@ -93,10 +101,39 @@ proc eco_legalize_since {snapshot} {
   }
 }
 
+# A resized cell of A that the placer took over 10 um from its place in A goes back to its master,
+# orientation and location at the snapshot, and is kept from resizing. The orientation goes back
+# too: a cell flipped into the wrong row orientation leaves its supply pins off the rails (PSM-0069
+# in trial e8a's first attempt). Returns the cells put back.
+set eco_routed_kept {}
+proc eco_put_back_far {snapshot} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set put_back {}
+  foreach inst [eco_changed_since $snapshot] {
+    set name [$inst getName]
+    if {![dict exists $::before $name] || ![dict exists $snapshot $name]} {
+      continue
+    }
+    lassign [dict get $::before $name] master orient x y
+    lassign [$inst getLocation] new_x new_y
+    if {abs($new_x - $x) + abs($new_y - $y) > 10 * $units} {
+      lassign [dict get $snapshot $name] now_master now_orient now_x now_y
+      $inst swapMaster [[ord::get_db] findMaster $now_master]
+      $inst setOrient $now_orient
+      $inst setLocation $now_x $now_y
+      $inst setDoNotTouch 1
+      lappend put_back $inst
+      lappend ::eco_routed_kept $inst
+    }
+  }
+  return $put_back
+}
+
 set eco_routed_rounds 0
 eco_extract_routed 6_0_eco_routed
 report_eco "After routing"
-while {[eco_routed_violations] > 0 && $eco_routed_rounds < 2} {
+while {[eco_routed_violations] > 0 && $eco_routed_rounds < 3} {
   incr eco_routed_rounds
   remove_fillers
   global_route -start_incremental
@@ -120,42 +157,27 @@ while {[eco_routed_violations] > 0 && $eco_routed_rounds < 2} {
   }
 
   # Slews are repaired with 10% to spare, against 20% before routing: the nets that are judged here
-  # are routed, and only new nets rest on an estimate.
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
-  if {[sta::worst_slack -min] < 0.0} {
-    repair_timing -hold -hold_margin 0.02 -verbose
+  # are routed, and only new nets rest on an estimate. Each pass repairs, legalizes and puts back the
+  # resized cells of A that the placer took over 10 um; a cell put back stays dont_touch until the
+  # routed check ends, so that the next pass buffers its net.
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    if {[sta::worst_slack -min] < 0.0} {
+      repair_timing -hold -hold_margin 0.02 -verbose
+    }
+    report_eco "Routed round $eco_routed_rounds, pass $pass"
+    eco_legalize_since $snapshot
+    set put_back [eco_put_back_far $snapshot]
+    puts "Routed round $eco_routed_rounds, pass $pass: [llength $put_back] cells put back over\
+          10 um from their place in A"
+    if {[llength $put_back] == 0} {
+      break
+    }
+    eco_legalize_since $snapshot
   }
-  report_eco "Routed round $eco_routed_rounds"
   foreach object $frozen {
     $object setDoNotTouch 0
   }
-  eco_legalize_since $snapshot
-
-  # A cell of A that the placer took over 10 um from its place in A is put back as it was.
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set put_back 0
-  foreach inst [eco_changed_since $snapshot] {
-    set name [$inst getName]
-    if {![dict exists $::before $name]} {
-      continue
-    }
-    lassign [dict get $::before $name] master orient x y
-    lassign [$inst getLocation] new_x new_y
-    if {abs($new_x - $x) + abs($new_y - $y) > 10 * $units} {
-      # The orientation goes back too: a cell flipped into the wrong row orientation leaves its
-      # supply pins off the rails (PSM-0069 in trial e8a's first attempt).
-      lassign [dict get $snapshot $name] now_master now_orient now_x now_y
-      $inst swapMaster [[ord::get_db] findMaster $now_master]
-      $inst setOrient $now_orient
-      $inst setLocation $now_x $now_y
-      incr put_back
-    }
-  }
-  if {$put_back > 0} {
-    eco_legalize_since $snapshot
-  }
-  puts "Routed round $eco_routed_rounds: $put_back cells put back over 10 um from their place in A"
 
   # reroute the changed nets
   set changed_nets [dict create]
@@ -188,4 +210,7 @@ while {[eco_routed_violations] > 0 && $eco_routed_rounds < 2} {
   }
   eco_extract_routed 6_0_eco_routed
   report_eco "After routed round $eco_routed_rounds"
+}
+foreach inst $eco_routed_kept {
+  $inst setDoNotTouch 0
 }

@@ -55,6 +55,9 @@ v2     `v2_release.rst`_                release bars   --       --       --     
 t19    `r14_signoff.rst`_               clock balance  --       --       +0.056  --         --    --
 r13    `r14_signoff.rst`_               sign-off       +0.034   0.00     +0.058  0          0     336,677
 r14    `r14_signoff.rst`_               sign-off       +0.034   0.00     +0.058  0          0     336,677
+t20    `t20_routed_check.rst`_          routed check   +0.73    --       +0.04   --         --    --
+t21    `t20_routed_check.rst`_          routed check   --       --       --      --         0     --
+t22    `t20_routed_check.rst`_          routed check   +0.56    --       +0.03   --         0     --
 ====== ================================ ============== ======== ======== ======= ========== ===== ============
 
 .. _s1_synthesis.rst: s1_synthesis.rst
@@ -79,6 +82,7 @@ r14    `r14_signoff.rst`_               sign-off       +0.034   0.00     +0.058 
 .. _e8_eco.rst: e8_eco.rst
 .. _v2_release.rst: v2_release.rst
 .. _r14_signoff.rst: r14_signoff.rst
+.. _t20_routed_check.rst: t20_routed_check.rst
 .. _p1_p2_placement.rst: p1_p2_placement.rst
 .. _c1_stock_clock_tree.rst: c1_stock_clock_tree.rst
 .. _s2_scan.rst: s2_scan.rst

@@ -31,7 +31,11 @@ DR-3             high     The stock clock tree takes 3.69 ns at the slow      Cl
                                                                                                                                skew 0.651 ns at ss; with leaf steps in
                                                                                                                                the balance, run r14 (f0e6a3b, r12's
                                                                                                                                stages to the routed repair) 3.067 ns and
-                                                                                                                               0.553 ns at ss, own clock report passes
+                                                                                                                               0.553 ns at ss, own clock report passes;
+                                                                                                                               run r15 in one piece from an empty folder
+                                                                                                                               (c9ee2f8) 3.573 ns and 0.898 ns at ss,
+                                                                                                                               open: a clkbuf_4 branch at 0.48 ns edge on
+                                                                                                                               the late end (record r15)
 DR-4             medium   A raw reset of one domain clears flops that the     Raw resets reach only synchronizers. Every       bench ``resets`` (each reset in each cycle
                           other domain is sampling, so a copy mixes old,      other register resets synchronously              of an AXI transfer and each clock phase),
                           default and metastable bits                                                                          sign-off crossings on the final netlist

@@ -97,6 +97,76 @@ set setup_floor [expr {min([worst_slack -max], $balance_setup_margin)}]
 puts [format "Clock balance on the routed database: clk %.3f to %.3f ns, skew %.3f ns, hold %.3f ns, setup %.3f ns" \
         $earliest $latest [expr {$latest - $earliest}] $hold [worst_slack -max]]
 
+# Late end
+# The steps below delay the early end and leave the latest pin where it is. On run r15's repaired
+# database the latest pin, 3.573 ns at ss (over the 3.5 ns insertion limit, skew 1.111 ns), sat under
+# clock_branch_67, a clkbuf_4 that the placement-time balance had chosen, which drove five clock
+# gates and two leaves over about 170 um with a 0.48 ns edge at ss once routed; the tap and quarter
+# above it were clkbuf_8. So first the trunk cells above the latest pin (branches, taps and quarters;
+# leaves and roots are left alone) step up the clkbuf sizes, the one nearest the pin first, while
+# the latest pin comes earlier, the skew does not rise, and hold and setup keep their floors. A step
+# that misses is taken back and closes its cell.
+set late_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set late_steps 40
+
+# The trunk cells above a clock pin, nearest first
+proc trunk_above {pin} {
+  set cells {}
+  if {[catch {driver_of $pin} cell] || [llength $cell] != 1} {
+    return $cells
+  }
+  for {set depth 0} {$depth < 12} {incr depth} {
+    if {[catch {driver_of [clock_input $cell]} cell] || [llength $cell] != 1} {
+      break
+    }
+    if {[regexp {^clock_(branch|tap|quarter)_} [get_full_name $cell]]} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
+set late_finished {}
+set late_stepped [dict create]
+for {set step 0} {$step < $late_steps} {incr step} {
+  set pin [lindex $::clock_arrivals end 1]
+  set chosen ""
+  foreach cell [trunk_above $pin] {
+    set name [get_full_name $cell]
+    set rung [lsearch -exact $late_sizes [get_property $cell ref_name]]
+    if {$rung >= 0 && $rung < [llength $late_sizes] - 1 && [lsearch -exact $late_finished $name] < 0} {
+      set chosen $cell
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    puts "Clock balance: no trunk cell left to step up above the latest pin [get_full_name $pin]"
+    break
+  }
+  set name [get_full_name $chosen]
+  set master [get_property $chosen ref_name]
+  set next [lindex $late_sizes [expr {[lsearch -exact $late_sizes $master] + 1}]]
+  replace_cell $name $next
+  lassign [clock_window] new_earliest new_latest new_first
+  set new_hold [hold_slack]
+  set new_setup [worst_slack -max]
+  if {$new_latest > $latest - 0.001 || $new_latest - $new_earliest > $latest - $earliest + 0.001 \
+        || $new_hold < $hold_floor || $new_setup < $setup_floor} {
+    replace_cell $name $master
+    clock_window
+    lappend late_finished $name
+    puts [format "Clock balance: late %s to %s taken back (skew %.3f ns, latest %.3f ns, hold %.3f ns, setup %.3f ns)" \
+            $name $next [expr {$new_latest - $new_earliest}] $new_latest $new_hold $new_setup]
+    continue
+  }
+  lassign [list $new_earliest $new_latest $new_first $new_hold] earliest latest first hold
+  dict set late_stepped $name $next
+  puts [format "Clock balance: late %s to %s, clk %.3f to %.3f ns, skew %.3f ns, hold %.3f ns, setup %.3f ns" \
+          $name $next $earliest $latest [expr {$latest - $earliest}] $hold $new_setup]
+}
+puts [format "Clock balance: %d late steps, clk %.3f to %.3f ns, skew %.3f ns, hold %.3f ns" \
+        [dict size $late_stepped] $earliest $latest [expr {$latest - $earliest}] $hold]
+
 set balanced {}
 set finished {}
 # steps in order, and the count of steps at the smallest skew so far
@@ -337,6 +407,13 @@ for {set i [expr {[llength $leaf_history] - 1}]} {$i >= $leaf_best_count} {incr 
 if {[llength $leaf_history] > $leaf_best_count} {
   lassign [clock_window] earliest latest first
   set hold [hold_slack]
+}
+# The cells of the late steps are legalized and routed again with the others (flow/final_eco.tcl
+# reads the names in balanced).
+dict for {name master} $late_stepped {
+  if {![dict exists $balanced $name]} {
+    dict set balanced $name $master
+  }
 }
 puts [format "Clock balance: %d leaf steps kept, %d cells stepped or added in all, clk %.3f to %.3f ns, skew %.3f ns, hold %.3f ns, setup %.3f ns" \
         $leaf_best_count [dict size $balanced] $earliest $latest [expr {$latest - $earliest}] $hold [worst_slack -max]]

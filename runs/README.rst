@@ -58,6 +58,9 @@ r14    `r14_signoff.rst`_               sign-off       +0.034   0.00     +0.058 
 t20    `t20_routed_check.rst`_          routed check   +0.73    --       +0.04   --         --    --
 t21    `t20_routed_check.rst`_          routed check   --       --       --      --         0     --
 t22    `t20_routed_check.rst`_          routed check   +0.56    --       +0.03   --         0     --
+r15    `r15_signoff.rst`_               sign-off       +0.302   0.00     +0.039  0          0     334,914
+t23    `r15_signoff.rst`_               clock balance  --       --       +0.054  --         --    --
+t24    `r15_signoff.rst`_               clock balance  --       --       +0.056  --         --    --
 ====== ================================ ============== ======== ======== ======= ========== ===== ============
 
 .. _s1_synthesis.rst: s1_synthesis.rst
@@ -83,6 +86,7 @@ t22    `t20_routed_check.rst`_          routed check   +0.56    --       +0.03  
 .. _v2_release.rst: v2_release.rst
 .. _r14_signoff.rst: r14_signoff.rst
 .. _t20_routed_check.rst: t20_routed_check.rst
+.. _r15_signoff.rst: r15_signoff.rst
 .. _p1_p2_placement.rst: p1_p2_placement.rst
 .. _c1_stock_clock_tree.rst: c1_stock_clock_tree.rst
 .. _s2_scan.rst: s2_scan.rst

@@ -35,7 +35,10 @@ DR-3             high     The stock clock tree takes 3.69 ns at the slow      Cl
                                                                                                                                run r15 in one piece from an empty folder
                                                                                                                                (c9ee2f8) 3.573 ns and 0.898 ns at ss,
                                                                                                                                open: a clkbuf_4 branch at 0.48 ns edge on
-                                                                                                                               the late end (record r15)
+                                                                                                                               the late end (record r15); with late steps
+                                                                                                                               in the balance, run r16 (cb0a703, r15's
+                                                                                                                               stages to the routed repair) 3.254 ns and
+                                                                                                                               0.578 ns at ss, own clock report passes
 DR-4             medium   A raw reset of one domain clears flops that the     Raw resets reach only synchronizers. Every       bench ``resets`` (each reset in each cycle
                           other domain is sampling, so a copy mixes old,      other register resets synchronously              of an AXI transfer and each clock phase),
                           default and metastable bits                                                                          sign-off crossings on the final netlist

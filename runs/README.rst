@@ -61,6 +61,7 @@ t22    `t20_routed_check.rst`_          routed check   +0.56    --       +0.03  
 r15    `r15_signoff.rst`_               sign-off       +0.302   0.00     +0.039  0          0     334,914
 t23    `r15_signoff.rst`_               clock balance  --       --       +0.054  --         --    --
 t24    `r15_signoff.rst`_               clock balance  --       --       +0.056  --         --    --
+r16    `r15_signoff.rst`_               sign-off       +0.420   0.00     +0.057  0          0     335,110
 ====== ================================ ============== ======== ======== ======= ========== ===== ============
 
 .. _s1_synthesis.rst: s1_synthesis.rst

@@ -148,3 +148,67 @@ The same as trial t19 and r14's final stage: the step leaves r12's tree as it wa
 .. image:: r15_units.png
 
 r15's final A database, cells coloured by unit.
+
+r16 at cb0a703
+==============
+
+Run r16 is ``LEVELS=a make signoff NUM_CORES=12`` at cb0a703 in a fresh clone with a copy of r15's build folder.
+Between c9ee2f8 and cb0a703 only the final stage's balance (``flow/clock_balance_routed.tcl``), the ECO's scripts and
+the documents changed, so the content stamps kept r15's stages from synthesis to the routed repair as they were,
+and make ran the final stage and everything after it anew. r16 is therefore not one piece from an empty build
+folder: r15's stages are, and r16's final stage and sign-off are at cb0a703. Started 20:42:49 UTC, ended 21:43:00
+UTC, ``8 passed, 0 failed``.
+
+The final stage (17 min 20 s), from its log::
+
+    Clock balance on the routed database: clk 2.462 to 3.573 ns, skew 1.111 ns, hold 0.056 ns, setup 0.244 ns
+    Clock balance: no trunk cell left to step up above the latest pin g_shadow[2].value[8]$_DFF_P_/CLK
+    Clock balance: 20 late steps, clk 2.462 to 3.248 ns, skew 0.786 ns, hold 0.053 ns
+    Clock balance: 8 branches stepped, clk 2.463 to 3.248 ns, skew 0.786 ns, hold 0.053 ns
+    Clock balance: 17 leaf steps kept, 43 cells stepped or added in all, clk 2.674 to 3.248 ns, skew 0.574 ns, hold 0.053 ns, setup 0.358 ns
+    [WARNING FLW-0920] clock balance moved a cell 16.1 um, over 10.0 um
+    Clock balance: 64 nets routed again
+
+Six late steps were taken back; after the 20 kept the latest pin had no trunk cell below clkbuf_16 above it. The
+detailed route of the 64 nets went 335, 25, 17, 0 violations; two antenna rounds (2 diodes, then 1) left no antenna
+net. Legalization moved one upsized trunk cell 16.1 um.
+
+A sign-off, 21:07 to 21:40 UTC::
+
+    PASS  clocks       16 of 16 items passed, 441 s
+    PASS  routing      6 of 6 items passed, 449 s
+    PASS  lvs          11 of 11 items passed, 1124 s
+    PASS  drc          3 of 3 items passed, 1921 s
+    SIGNOFF PASS camaqua_irr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Figures: setup +0.420 ns at ss (func), hold +0.057 ns at ff, port register band 0.317 ns, tt clock-pin slew
+146.2 ps, power 107.7 mW, IR drop 0.0355%, 51,208 placed cells, cell area 335,110 um2, wire 2,295,016 um, mutants
+29 of 30 and 19 of 20.
+
+Own scripts:
+
+=================== ======== ==================================================================================
+Step                Verdict  Figures
+=================== ======== ==================================================================================
+scan                pass     8 chains of 418 to 504 flops (3,432) shift their patterns, no mismatch
+fourstate           pass     no control output unknown after reset
+clock               pass     clk at ss: insertion 3.254 ns, skew 0.578 ns, func and shift; tt 1.792 / 0.315 ns;
+                             ff 1.171 / 0.203 ns; ctrl_clk ss 3.080 / 0.295 ns, tt 1.704 / 0.158 ns
+hold                pass     0.74% of the standard-cell area (247 hold buffers)
+floorplan           pass     floorplan check on the final database
+=================== ======== ==================================================================================
+
+So A passes the sign-off command and every own script at cb0a703 on r15's placement, as r14 did at f0e6a3b on r12's.
+The clock report's 0.578 ns (ss alone) agrees with the balance's 0.574 ns (the repair's extraction) to 4 ps. The
+tt clock-pin slew, 146.2 ps against 150 ps, has little margin; the late steps did not raise it (r15: 147.0 ps).
+
+.. image:: r16_units.png
+
+r16's final A database, cells coloured by unit.
+
+What r15 and r16 do not show
+============================
+
+No run at cb0a703 has started from an empty build folder, so the late steps have not met a placement other than
+r12's and r15's. The east root net's route below the south-east SRAM (above) is left as it is. B was not run on
+r15's or r16's A database.

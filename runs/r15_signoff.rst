@@ -202,6 +202,16 @@ So A passes the sign-off command and every own script at cb0a703 on r15's placem
 The clock report's 0.578 ns (ss alone) agrees with the balance's 0.574 ns (the repair's extraction) to 4 ps. The
 tt clock-pin slew, 146.2 ps against 150 ps, has little margin; the late steps did not raise it (r15: 147.0 ps).
 
+``signoff run signoff/camaqua_irr.toml --release -D flow=build/flow -j 12 --out build/release/camaqua_irr`` on
+r16's final A database, 21:48 to 22:23 UTC::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS camaqua_irr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+As in r15, the record check compared r16's figures with the rows that r16's own sign-off had written to
+``runs/signoff.csv`` in its clone. The committed ``runs/signoff.csv`` keeps the rows of release 1.0 (trial q1 for A,
+trial e8a for B).
+
 .. image:: r16_units.png
 
 r16's final A database, cells coloured by unit.

@@ -102,18 +102,24 @@ puts [format "Clock balance on the routed database: clk %.3f to %.3f ns, skew %.
 # database the latest pin, 3.573 ns at ss (over the 3.5 ns insertion limit, skew 1.111 ns), sat under
 # clock_branch_67, a clkbuf_4 that the placement-time balance had chosen, which drove five clock
 # gates and two leaves over about 170 um with a 0.48 ns edge at ss once routed; the tap and quarter
-# above it were clkbuf_8. So first the trunk cells above the latest pin (branches, taps and quarters;
-# leaves and roots are left alone) step up the clkbuf sizes, the one nearest the pin first, while
-# the latest pin comes earlier, the skew does not rise, and hold and setup keep their floors. A step
-# that misses is taken back and closes its cell.
+# above it were clkbuf_8. So first the cells above the latest pin (its leaf, branches, taps and
+# quarters; roots are left alone) step up the clkbuf sizes, the one nearest the pin first, while the
+# latest pin comes earlier, the skew does not rise, and hold and setup keep their floors. A step that
+# misses is taken back and closes its cell. On run r17's repaired database the latest pins sat under
+# clock_leaf_879, a clkbuf_4 with twelve registers (0.474 ns from its input to theirs at ss), and the
+# step of its branch gained 1 ps, so that the late steps stopped at 3.318 ns while the leaf itself
+# could not be stepped; the leaf above the latest pin is now stepped as well.
 set late_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set late_steps 40
 
-# The trunk cells above a clock pin, nearest first
+# The trunk cells above a clock pin, nearest first, with the pin's own leaf ahead of them
 proc trunk_above {pin} {
   set cells {}
   if {[catch {driver_of $pin} cell] || [llength $cell] != 1} {
     return $cells
+  }
+  if {[regexp {^clock_leaf_} [get_full_name $cell]]} {
+    lappend cells $cell
   }
   for {set depth 0} {$depth < 12} {incr depth} {
     if {[catch {driver_of [clock_input $cell]} cell] || [llength $cell] != 1} {
@@ -244,9 +250,15 @@ puts [format "Clock balance: %d branches stepped, clk %.3f to %.3f ns, skew %.3f
 # registers, and steps up the ladder after that. Only leaves with few loads are stepped, and a step
 # must not raise any of their pins' clock slew above the slowest clock-pin slew that the tree has
 # before the balance, so that the clock-pin slew limit keeps its margin. A step stays on the same
-# terms as a branch step, with leaf_slack in place of balance_slack.
-set leaf_max_loads 4
-set leaf_steps 48
+# terms as a branch step, with leaf_slack in place of balance_slack. On run r17's repaired database
+# the early end was a wall of leaves at 2.68 to 2.71 ns, among them clkbuf_2 leaves with five and six
+# registers (clock_leaf_639, clock_leaf_643) that a limit of four loads left out, so that the later
+# leaf steps moved other pins and the skew stayed at 0.639 ns; leaves with up to eight loads are
+# stepped now, and the slew ceiling above still holds each step. With that, trial t25 kept all 48
+# leaf steps there and was still gaining a few ps a step (0.598 ns) when the count stopped it; the
+# count is 96.
+set leaf_max_loads 8
+set leaf_steps 96
 set leaf_slack 0.025
 
 proc sink_slew {pins} {

@@ -38,7 +38,14 @@ DR-3             high     The stock clock tree takes 3.69 ns at the slow      Cl
                                                                                                                                the late end (record r15); with late steps
                                                                                                                                in the balance, run r16 (cb0a703, r15's
                                                                                                                                stages to the routed repair) 3.254 ns and
-                                                                                                                               0.578 ns at ss, own clock report passes
+                                                                                                                               0.578 ns at ss, own clock report passes;
+                                                                                                                               run r17 in one piece from an empty folder
+                                                                                                                               (cba2b4e) 3.325 ns and 0.644 ns at ss,
+                                                                                                                               open: walls of leaves at both ends (record
+                                                                                                                               r17); with the leaves in the balance, run
+                                                                                                                               r18 (df9cab7, r17's stages to the routed
+                                                                                                                               repair) 3.326 ns and 0.566 ns at ss, own
+                                                                                                                               clock report passes
 DR-4             medium   A raw reset of one domain clears flops that the     Raw resets reach only synchronizers. Every       bench ``resets`` (each reset in each cycle
                           other domain is sampling, so a copy mixes old,      other register resets synchronously              of an AXI transfer and each clock phase),
                           default and metastable bits                                                                          sign-off crossings on the final netlist

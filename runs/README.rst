@@ -62,6 +62,10 @@ r15    `r15_signoff.rst`_               sign-off       +0.302   0.00     +0.039 
 t23    `r15_signoff.rst`_               clock balance  --       --       +0.054  --         --    --
 t24    `r15_signoff.rst`_               clock balance  --       --       +0.056  --         --    --
 r16    `r15_signoff.rst`_               sign-off       +0.420   0.00     +0.057  0          0     335,110
+e9     `e9_eco.rst`_                    B sign-off     +0.576   0.00     +0.049  --         0     338,426
+r17    `r17_signoff.rst`_               sign-off       +0.587   0.00     +0.066  0          0     338,576
+t25    `r17_signoff.rst`_               clock balance  --       --       +0.070  --         --    --
+r18    `r17_signoff.rst`_               sign-off       +0.588   0.00     +0.056  0          0     338,959
 ====== ================================ ============== ======== ======== ======= ========== ===== ============
 
 .. _s1_synthesis.rst: s1_synthesis.rst
@@ -88,6 +92,8 @@ r16    `r15_signoff.rst`_               sign-off       +0.420   0.00     +0.057 
 .. _r14_signoff.rst: r14_signoff.rst
 .. _t20_routed_check.rst: t20_routed_check.rst
 .. _r15_signoff.rst: r15_signoff.rst
+.. _e9_eco.rst: e9_eco.rst
+.. _r17_signoff.rst: r17_signoff.rst
 .. _p1_p2_placement.rst: p1_p2_placement.rst
 .. _c1_stock_clock_tree.rst: c1_stock_clock_tree.rst
 .. _s2_scan.rst: s2_scan.rst
@@ -106,7 +112,7 @@ r16    `r15_signoff.rst`_               sign-off       +0.420   0.00     +0.057 
 .. _r5_clean_signoff.rst: r5_clean_signoff.rst
 
 Functional checks are recorded in `f1_function.rst`_ and, for the SRAM access schedule and the reset phases, in
-`f2_mutants.rst`_. ``runs/signoff.csv`` holds the figures of trial q1 (A) and trial e8a (B) as
+`f2_mutants.rst`_. ``runs/signoff.csv`` holds the figures of run r16 (A) and run e9 (B), release 1.1, as
 ``signoff run --record`` wrote them, and the sign-off command compares later runs against it.
 
 .. _f1_function.rst: f1_function.rst

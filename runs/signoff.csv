@@ -1,31 +1,31 @@
 name,figure,value
 camaqua_irr,bench_first_point_cycles,12
 camaqua_irr,bench_profile_cycles,1048
-camaqua_irr,cell_area_um2,339134
+camaqua_irr,cell_area_um2,335110
 camaqua_irr,core_area_um2,4.95212e+06
 camaqua_irr,die_area_um2,4.99691e+06
-camaqua_irr,excepted_endpoints,78
+camaqua_irr,excepted_endpoints,62
 camaqua_irr,exceptions,8
-camaqua_irr,hold_slack_ns,0.07679
+camaqua_irr,hold_slack_ns,0.056763
 camaqua_irr,max_delays_ns,18
 camaqua_irr,period_ns,12
-camaqua_irr,power_mw,110.172
-camaqua_irr,setup_slack_ns,0.40746
+camaqua_irr,power_mw,107.747
+camaqua_irr,setup_slack_ns,0.420035
 camaqua_irr,synth_cells,44537
-camaqua_irr,timed_endpoints,16309
-camaqua_irr,wire_length_um,2.32353e+06
+camaqua_irr,timed_endpoints,16329
+camaqua_irr,wire_length_um,2.29502e+06
 camaqua_irr_b,bench_first_point_cycles,12
 camaqua_irr_b,bench_profile_cycles,1048
-camaqua_irr_b,cell_area_um2,342646
+camaqua_irr_b,cell_area_um2,338426
 camaqua_irr_b,core_area_um2,4.95212e+06
 camaqua_irr_b,die_area_um2,4.99691e+06
-camaqua_irr_b,excepted_endpoints,78
+camaqua_irr_b,excepted_endpoints,62
 camaqua_irr_b,exceptions,8
-camaqua_irr_b,hold_slack_ns,0.066467
+camaqua_irr_b,hold_slack_ns,0.048782
 camaqua_irr_b,max_delays_ns,18
 camaqua_irr_b,period_ns,12
-camaqua_irr_b,power_mw,110.244
-camaqua_irr_b,setup_slack_ns,0.640386
+camaqua_irr_b,power_mw,107.881
+camaqua_irr_b,setup_slack_ns,0.575798
 camaqua_irr_b,synth_cells,44537
-camaqua_irr_b,timed_endpoints,16309
-camaqua_irr_b,wire_length_um,2.30809e+06
+camaqua_irr_b,timed_endpoints,16329
+camaqua_irr_b,wire_length_um,2.2819e+06

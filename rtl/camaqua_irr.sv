@@ -57,8 +57,8 @@ module camaqua_irr #(
         .synced_reset_n(core_reset_async_n)
     );
 
-    // The synchronizer output clears the port handshake flops directly and is resampled here for every synchronous
-    // reset of the domain, so that all of them leave reset on one edge.
+    // The synchronizer output is resampled here for every reset of the domain, the port handshake flops included, so
+    // that all of them enter and leave reset on one edge.
     always_ff @(posedge clk) begin
         core_reset_first <= !core_reset_async_n;
         reset <= core_reset_first;
@@ -81,8 +81,10 @@ module camaqua_irr #(
         ctrl_reset <= ctrl_reset_first;
     end
 
-    // core reset seen in the control domain, for the AXI ready flops
+    // core reset seen in the control domain, for the AXI ready flops, resampled like the others
     logic core_reset_ctrl_async_n;
+    logic core_reset_ctrl_first;
+    logic core_reset_ctrl;
 
     irr_reset_sync u_core_reset_ctrl_sync (
         .clk(ctrl_clk),
@@ -90,6 +92,11 @@ module camaqua_irr #(
         .test_mode(test_mode),
         .synced_reset_n(core_reset_ctrl_async_n)
     );
+
+    always_ff @(posedge ctrl_clk) begin
+        core_reset_ctrl_first <= !core_reset_ctrl_async_n;
+        core_reset_ctrl <= core_reset_ctrl_first;
+    end
 
     // register file
     logic         enable;
@@ -104,8 +111,7 @@ module camaqua_irr #(
     irr_registers u_registers (
         .ctrl_clk(ctrl_clk),
         .reset(ctrl_reset),
-        .reset_async_n(ctrl_reset_async_n),
-        .core_reset_async_n(core_reset_ctrl_async_n),
+        .core_reset(core_reset_ctrl),
         .test_enable(scan_en),
         .s_axi_awvalid(s_axi_awvalid),
         .s_axi_awready(s_axi_awready),
@@ -150,7 +156,6 @@ module camaqua_irr #(
     irr_ingress u_ingress (
         .clk(clk),
         .reset(reset),
-        .reset_async_n(core_reset_async_n),
         .test_enable(scan_en),
         .cand_valid(cand_valid),
         .cand_ready(cand_ready),
@@ -489,7 +494,6 @@ module camaqua_irr #(
     irr_egress u_egress (
         .clk(clk),
         .reset(reset),
-        .reset_async_n(core_reset_async_n),
         .test_enable(scan_en),
         .push(point_push),
         .push_point(point),

@@ -3,7 +3,6 @@
 module irr_egress (
     input  logic        clk,
     input  logic        reset,
-    input  logic        reset_async_n,
     input  logic        test_enable,
 
     // from the traceback
@@ -48,12 +47,9 @@ module irr_egress (
         end
     end
 
-    always_ff @(posedge clk or negedge reset_async_n) begin
-        if (!reset_async_n) begin
-            point_valid <= 1'b0;
-        end else begin
-            point_valid <= !reset & (count_next != 5'd0);
-        end
+    // The port flop takes the core reset on the same edge as the logic that reads it.
+    always_ff @(posedge clk) begin
+        point_valid <= !reset & (count_next != 5'd0);
     end
 
     // storage, one clock gate per entry

@@ -1,12 +1,14 @@
 // Input stage of the core. Each beat is checked on the edge that transfers it against the column count and is taken
 // as a column, dropped while searching for a start beat, or answered with a framing error and a fill of empty columns.
 // A beat that cannot be handled on that edge waits in the hold register with cand_ready low. Column j of a profile is
-// taken only when the previous profile's traceback has captured the data at the address that column overwrites.
+// taken only when the previous profile's traceback has captured the data at the address that column overwrites, and
+// cand_ready rises only when a beat taken on the next edge can be handled on that edge. A beat that the port takes at
+// a profile boundary was accepted with the block enabled, so it is handled as such even if the enable has been
+// cleared on the same edge.
 
 module irr_ingress (
     input  logic         clk,
     input  logic         reset,
-    input  logic         reset_async_n,
     input  logic         test_enable,
 
     // candidate stream
@@ -54,7 +56,6 @@ module irr_ingress (
     logic [110:0]   hold_beat;
     logic [47:0]    hold_low;
     logic [110:48]  hold_high;
-    logic           ready_state;
 
     assign column_is_first = column == 10'd0;
     assign column_is_last = column == 10'd1023;
@@ -105,7 +106,7 @@ module irr_ingress (
     logic keep_beat;
 
     assign at_boundary = (state == SEARCHING) | ((state == RUNNING) & column_is_first);
-    assign halted = at_boundary & !enable;
+    assign halted = at_boundary & !enable & !port_transfer;
     assign running_beat = (state == RUNNING) & !halted & beat_present;
     assign searching_beat = (state == SEARCHING) & !halted & beat_present;
     assign framing_error = running_beat & !beat_matches;
@@ -190,7 +191,7 @@ module irr_ingress (
 
     always_comb begin
         case (state_next)
-            SEARCHING: accepting_next = enable;
+            SEARCHING: accepting_next = enable & open_next;
             RUNNING: accepting_next = (!column_next_first | enable) & open_next;
             default: accepting_next = 1'b0;
         endcase
@@ -198,18 +199,9 @@ module irr_ingress (
 
     assign ready_next = !reset & !keep_beat & accepting_next;
 
-    always_ff @(posedge clk or negedge reset_async_n) begin
-        if (!reset_async_n) begin
-            cand_ready <= 1'b0;
-        end else begin
-            cand_ready <= ready_next;
-        end
-    end
-
-    // The port flop drops at once when a reset asserts; this copy without the asynchronous clear keeps the stall
-    // count to the cycles that the ingress itself holds off.
+    // The port flop takes the core reset on the same edge as the logic that reads it.
     always_ff @(posedge clk) begin
-        ready_state <= ready_next;
+        cand_ready <= ready_next;
     end
 
     // column register
@@ -266,7 +258,7 @@ module irr_ingress (
         end else begin
             framing_event <= framing_error;
             framing_event_delayed <= framing_event;
-            stall_event <= cand_valid & !ready_state;
+            stall_event <= cand_valid & !cand_ready;
             stall_event_delayed <= stall_event;
         end
     end

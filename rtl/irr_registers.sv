@@ -5,8 +5,7 @@
 module irr_registers (
     input  logic         ctrl_clk,
     input  logic         reset,
-    input  logic         reset_async_n,
-    input  logic         core_reset_async_n,
+    input  logic         core_reset,
     input  logic         test_enable,
 
     // AXI4-Lite slave
@@ -66,7 +65,6 @@ module irr_registers (
     };
 
     // write channel
-    logic         ready_reset_n;
     logic         aw_transfer;
     logic         w_transfer;
     logic         aw_held;
@@ -82,10 +80,6 @@ module irr_registers (
     logic         w_held_next;
     logic         bvalid_next;
     logic         w_held_clk;
-
-    // AWREADY, WREADY and ARREADY also drop as soon as a core reset asserts. BVALID and RVALID clear only with the
-    // control reset, so a response already owed still completes.
-    assign ready_reset_n = reset_async_n & core_reset_async_n;
 
     assign aw_transfer = s_axi_awvalid & s_axi_awready;
     assign w_transfer = s_axi_wvalid & s_axi_wready;
@@ -146,30 +140,18 @@ module irr_registers (
         read_data_held <= read_value;
     end
 
-    // RDATA is masked with RVALID so that it is low from the moment a control reset asserts.
+    // RDATA is masked with RVALID, so it is low whenever no read data is owed.
     assign s_axi_rdata = read_data_held & {32{s_axi_rvalid}};
 
-    // handshake flops
-    always_ff @(posedge ctrl_clk or negedge ready_reset_n) begin
-        if (!ready_reset_n) begin
-            s_axi_awready <= 1'b0;
-            s_axi_wready <= 1'b0;
-            s_axi_arready <= 1'b0;
-        end else begin
-            s_axi_awready <= !reset & !aw_held_next & !bvalid_next;
-            s_axi_wready <= !reset & !w_held_next & !bvalid_next;
-            s_axi_arready <= !reset & !rvalid_next;
-        end
-    end
-
-    always_ff @(posedge ctrl_clk or negedge reset_async_n) begin
-        if (!reset_async_n) begin
-            s_axi_bvalid <= 1'b0;
-            s_axi_rvalid <= 1'b0;
-        end else begin
-            s_axi_bvalid <= !reset & bvalid_next;
-            s_axi_rvalid <= !reset & rvalid_next;
-        end
+    // Handshake flops. Each takes the control reset on the same edge as the logic that reads it. AWREADY, WREADY and
+    // ARREADY are also held low by the core reset, seen here through its own synchronizer; BVALID and RVALID are not,
+    // so a response already owed still completes.
+    always_ff @(posedge ctrl_clk) begin
+        s_axi_awready <= !reset & !core_reset & !aw_held_next & !bvalid_next;
+        s_axi_wready <= !reset & !core_reset & !w_held_next & !bvalid_next;
+        s_axi_arready <= !reset & !core_reset & !rvalid_next;
+        s_axi_bvalid <= !reset & bvalid_next;
+        s_axi_rvalid <= !reset & rvalid_next;
     end
 
     // control
@@ -217,12 +199,8 @@ module irr_registers (
         end
     end
 
-    always_ff @(posedge ctrl_clk or negedge reset_async_n) begin
-        if (!reset_async_n) begin
-            irq <= 1'b0;
-        end else begin
-            irq <= !reset & |(int_status & {framing_irq_enable, profile_irq_enable});
-        end
+    always_ff @(posedge ctrl_clk) begin
+        irq <= !reset & |(int_status & {framing_irq_enable, profile_irq_enable});
     end
 
     // staging registers, one clock gate per byte lane that holds a value

@@ -131,9 +131,10 @@ Resets and modes
 ================
 
 Each reset is asserted asynchronously and released synchronously inside the block, by a two-flop synchronizer on its
-own clock. Both clocks must run while a reset is asserted, because every register except the port handshake flops
-takes the synchronized reset at a clock edge. A reset of one domain alone is allowed, and its effect is given in the
-Specification.
+own clock. Both clocks must run while a reset is asserted, because every register, the port handshake flops
+included, takes the synchronized reset on the third edge of its clock after the reset port falls. A port can still
+complete a handshake on the edges up to that one. A reset of one domain alone is allowed, and its effect is given in
+the Specification.
 
 ================ ====================================================================================================
 Input            Requirement

@@ -37,12 +37,18 @@ Port                Dir   Width  Clock      Function
 
 Both streams follow the usual valid/ready rules: a transfer happens on a rising edge where valid and ready are both
 high, and a source that raised valid keeps it and its data until the transfer. ``cand_ready`` may depend on
-``cand_valid`` only through registers. Neither stream accepts or offers a transfer while its domain is in reset.
+``cand_valid`` only through registers. Neither stream has a transfer after the edge on which the core takes its reset
+until the core runs again (see Specification, Clocks, resets and modes).
 
 ``cand_ready`` is low while the core is in reset, while the block is disabled at a profile boundary, while a framing
-error is being filled, and while the interlock waits for traceback (see Specification, Memories and interlocks).
-With 24 or more idle cycles between profiles and at most one burst of 20 cycles of ``point_ready`` low per profile,
-``cand_ready`` is never low while a beat of a profile is offered.
+error is being filled, and while the interlock waits for traceback (see Specification, Memories and interlocks), in
+the searching state as well as within a profile. With 24 or more idle cycles between profiles and at most one burst
+of 20 cycles of ``point_ready`` low per profile, ``cand_ready`` is never low while a beat of a profile is offered.
+
+``cand_ready`` rises only when a beat taken on the next edge can be used on that edge, so a start beat starts its
+profile on its handshake. The one exception is a start beat that arrives where another column is due. It raises a
+framing error, is held through the fill and starts its profile after it (see Specification, Input stream and
+framing).
 
 AXI4-Lite
 =========
@@ -53,12 +59,13 @@ address returns 0, and a write to one is ignored.
 
 The slave holds one write and one read at a time. AW and W are accepted independently, in either order or together.
 A write is performed on the ``ctrl_clk`` edge that completes the second of its two handshakes (or both together), and
-BVALID rises after that edge. A further AW or W is not accepted until BVALID has been taken. ARREADY is high while no
-read is held. The read data is the register value just before the edge that completes the AR handshake, and RVALID
-rises after that edge.
+BVALID rises on that edge. AWREADY and WREADY are low while BVALID is high. ARREADY is high while no read is held.
+The read data is the register value just before the edge that completes the AR handshake, and RVALID rises on that
+edge.
 
-While the control domain is in reset every AXI output is low. While only the core is in reset, AWREADY, WREADY and
-ARREADY are low, and a held response still completes.
+While the control domain is in reset every AXI output is low. A core reset alone holds AWREADY, WREADY and ARREADY
+low, and a response already owed still completes. The Specification (Clocks, resets and modes) gives the edges on
+which each reset takes effect at these ports.
 
 Register map
 ============
@@ -92,7 +99,8 @@ Bits not listed read as 0 and ignore writes.
 
 ``STATUS``
   [0] reads 0. [1] history clear pending (requested and not yet taken by the core). A control reset clears the
-  request. A core reset leaves it pending, and the core takes it at its first profile start after the reset.
+  request. A core reset leaves it pending, and the core takes it at its first profile start after the reset. A
+  profile start between the fall of ``rst_n`` and the edge on which the core takes the reset may take it first.
 
 ``INT_STATUS``
   [0] profile done, set when the last point (column 0) of a profile is sent. [1] framing error. Writing 1 clears a
@@ -102,7 +110,7 @@ Bits not listed read as 0 and ignore writes.
   [3:0] W_band, [7:4] W_nbr, [11:8] W_temp, [15:12] W_mirror, [19:16] W_int, [23:20] W_width, [27:24] W_jump.
 
 ``irq`` is the registered OR of ``INT_STATUS`` bits whose enables are set. It rises one ``ctrl_clk`` cycle after the
-bit is set and is low during a control reset.
+bit is set and is low while the control domain is in reset.
 
 Applied bank and shadow copy
 ============================
@@ -120,14 +128,17 @@ Counters
 ========
 
 Each counter is 32 bits and wraps. The core reports its events to the control domain as a number per ``ctrl_clk``
-period (0, 1 or 2 for the per-cycle events), so every event is counted exactly once. ``CNT_PROFILES`` and
+period (0, 1 or 2 for the per-cycle events), so away from a reset every event is counted once. ``CNT_PROFILES`` and
 ``INT_STATUS[0]`` count a profile when its last point is sent. ``CNT_NORETURN`` counts sent points whose state is 3.
-``CNT_STALL`` counts core cycles, outside core reset, in which ``cand_valid`` is high and ``cand_ready`` low.
-An event is counted, and ``INT_STATUS`` and ``STATUS`` reflect it, within 8 ``ctrl_clk`` cycles of the edge at
-which it happens at the port (the last point's handshake, the framing beat, or the profile start that takes a history
-clear). Events during a control reset are lost.
+``CNT_STALL`` counts core cycles, outside core reset, in which ``cand_valid`` is high and ``cand_ready`` low. An event
+on one of the first four ``clk`` edges after ``rst_n`` falls, and a stall cycle that ends on the fifth ``clk`` edge
+after ``rst_n`` rises, may or may not be counted. An event is counted, and ``INT_STATUS`` and ``STATUS`` reflect it,
+within 8 ``ctrl_clk`` cycles of the edge at which it happens at the port (the last point's handshake, the framing
+beat, or the profile start that takes a history clear). Events while ``ctrl_rst_n`` is low are lost, and those within
+8 ``ctrl_clk`` cycles before it falls or after it rises may be.
 
-A write to a counter stores the written bytes, and the events counted on that edge are added to the written value.
+A write to a counter stores the written bytes over the value from before the edge, and the events counted on that
+edge are added to the 32-bit result.
 A read returns the value just before the edge that completes the AR handshake, so a read of a changing counter gives
 one consistent value.
 
@@ -143,7 +154,10 @@ Counter write and counter event on one edge            the written value plus th
 W1C clear and interrupt event on one edge              the bit stays set
 Apply and a profile start on one ``clk`` edge          the profile uses the previous bank, and the new one applies next
 Staging write after apply, before the profile start    no effect on that profile
+History clear and a profile start on one ``clk`` edge  taken by that start if one was already pending, else by the next
 History clear and enable cleared in mid-profile        both take effect at the next profile start
+Enable cleared, start beat on the next ``clk`` edge    the profile starts on that edge and runs to its end
 Framing error, then a start beat at column 0           the start beat is held and becomes column 0 after the fill
 Core reset alone with a write response pending         BVALID stays high until taken
+Control reset with a write or read response pending    the response is dropped without a handshake
 ====================================================== ================================================================

@@ -162,9 +162,9 @@ buffer ``n mod 2`` while profile n+1 is scored against buffer ``(n+1) mod 2``.
 
 ``hist_on`` is true for profile n when buffer ``n mod 2`` holds a complete traceback written after the last core
 reset and after the last history clear. So the first two profiles after a core reset are scored without history. A
-history clear is taken by the core at the start of a profile n. From then on neither buffer counts as written until a
-traceback that started after the clear completes it, so profiles n and n+1 are scored without history and profile n+2
-uses profile n's output.
+history clear is taken by the core at the start of a profile n. From then on neither buffer counts as written until the
+traceback of profile n completes its buffer, so profiles n and n+1 are scored without history and profile n+2 uses
+profile n's output.
 
 The history word at address w holds column 2w in bits [15:0] and column 2w+1 in bits [31:16].
 
@@ -182,7 +182,9 @@ A start beat carries the start marker, column index 0 and no end marker.
 Searching
   After a core reset, after a framing error has been completed, and whenever a profile boundary is reached while the
   block is disabled. Beats are discarded (accepted and dropped) until a start beat arrives, which is taken as column 0
-  of a new profile. No framing error is raised while searching.
+  of a new profile. ``cand_ready`` is raised here only when the block is enabled and the interlock lets a start beat
+  become column 0 on the next edge (see Memories and interlocks), so a start beat taken while searching starts its
+  profile on its handshake. No framing error is raised while searching.
 
 Running at column n
   The next beat must carry column index n, the start marker exactly when n = 0 and the end marker exactly when
@@ -193,22 +195,29 @@ Filling
   A mismatching beat at column n raises a framing error. If n = 0, the beat is discarded and the core goes to
   searching. If n > 0, the core completes the profile with empty columns n to 1023 and then goes to searching. A
   mismatching start beat is not discarded. Its handshake has already happened, so it is kept in the input's hold
-  register and becomes column 0 once the fill has ended. The profile starts when it becomes column 0, not at its
-  handshake. Any other mismatching beat is discarded. While filling, ``cand_ready`` is low.
+  register and becomes column 0 once the fill has ended (if the block is disabled by then, once it is enabled
+  again). The profile starts when it becomes column 0, not at its handshake. Any other mismatching beat is discarded.
+  While filling, ``cand_ready`` is low.
 
 A framing error sets the framing bit of the interrupt status and adds one to the framing error counter.
 
 Profile start and the block enable
 ==================================
 
-A profile starts when the core takes its column 0. At that moment the core loads its shadow configuration from the
-applied bank in the control domain, and takes a pending history clear. The shadow copy is used for every column of
-that profile, so a configuration never changes inside a profile.
+A profile starts when the core takes its column 0, which is on the handshake of its start beat. The only exception
+is a mismatching start beat held through a fill (see Filling), whose profile starts when it leaves the hold register.
+When a profile starts, the core loads its shadow configuration from the applied bank in the control domain, and
+takes a pending history clear. The shadow copy is used for every column of that profile, so a configuration never
+changes inside a profile.
 
 At a profile boundary (running at column 0, or searching) the core reads the enable bit. While it is 0 the core
 holds ``cand_ready`` low and goes to searching. Clearing the enable in mid-profile therefore lets the current profile
 finish, and the block then takes no further column. Setting it while disabled lets the core search for the next start
 beat.
+
+Because ``cand_ready`` is a register, a start beat can still be taken on the first ``clk`` edge after the ``ctrl_clk``
+edge that clears the enable. Its profile then starts on that edge, with the bank and the history clear that were in
+force before it, and runs to its end. The same holds when a control reset clears the enable.
 
 Memories and interlocks
 =======================
@@ -262,16 +271,17 @@ Traceback reads column c of profile n after profile n has written it and before 
 which is its column 1023 - c. A history buffer is read only when a traceback since the last core reset has written
 all of it, and it is never written while a profile is reading it.
 
-A core reset cuts the schedule short wherever it is, and it restarts at profile 0. Accesses on the first three
-``clk`` edges after ``rst_n`` falls may still belong to the work that the reset cuts. From the fourth edge up to the
-edge that takes the first start beat after the release, no SRAM is read or written.
+A core reset cuts the schedule short wherever it is, and it restarts at profile 0. Accesses up to the edge on which
+the core takes the reset (see Clocks, resets and modes) may still belong to the work that the reset cuts. After that
+edge, up to the edge that takes the first start beat after the release, no SRAM is read or written.
 
 Performance
 ===========
 
 Throughput is one column per cycle. With 24 idle cycles between profiles and the output always ready, a profile takes
-exactly 1,048 cycles from its first column to the next profile's first column, whatever R is. The first point of a
-profile leaves at most 19 cycles after its last column was taken (about 12 + R). The workload run of the testbench
+exactly 1,048 cycles from its first column to the next profile's first column, whatever R is. With ``point_ready``
+high, the first point of a profile leaves at most 19 cycles after its last column was taken (about 12 + R), whatever
+the gap between profiles, and the other 1,023 follow on consecutive cycles. The workload run of the testbench
 prints both as ``FIGURE profile_cycles`` and ``FIGURE first_point_cycles``.
 
 Clocks, resets and modes
@@ -280,27 +290,49 @@ Clocks, resets and modes
 ``ctrl_clk`` is ``clk`` divided by 2, generated outside the block, with its rising edges on every other rising edge of
 ``clk``. Paths between the two domains are ordinary synchronous paths.
 
-Each reset port feeds a synchronizer that asserts at once and releases on the second edge of its clock. The
-synchronizer output is resampled by two further flops without an asynchronous clear, and those drive every
-synchronous reset of the domain, so all registers of a domain leave reset on one edge. Only the port handshake flops
-use the asynchronous synchronizer output, so a port goes quiet as soon as its reset asserts. A second synchronizer
-brings the core reset into the control domain. With ``test_mode`` = 1 the synchronizers are bypassed.
+Each reset port feeds a synchronizer that asserts at once and releases on the second edge of its clock. The two
+stages of the synchronizers are the only flops in the block with an asynchronous clear. Each synchronizer output is
+resampled by two further flops on the same clock, and these drive the reset of every register of the domain, the port
+handshake flops included, so all registers of a domain enter and leave reset on one edge. A second synchronizer on
+``ctrl_clk``, with its own two resampling flops, brings the core reset to AWREADY, WREADY and ARREADY. With
+``test_mode`` = 1 the synchronizers are bypassed.
+
+A domain therefore takes its reset on the third edge of its clock after the reset port falls. Its registers keep
+their reset values up to the fourth edge after the port rises, and the domain runs again from the fifth. In between,
+the domain is in reset. These counts are for a fall or rise that misses the setup or recovery window of the first edge
+after it. One that meets the window adds one edge to each count. For example, if ``rst_n`` falls between ``clk``
+edges 0 and 1, the core takes the reset on edge 3, and if it rises between edges 40 and 41, ``cand_ready`` can rise on
+edge 45. Every output changes only on a rising edge of its own clock.
 
 Core reset
   ``rst_n`` empties the pipeline, the trellis, the traceback, the output FIFO and the interlocks, clears both history
   buffers' written state and the profile count, and puts the input into searching. ``cand_ready`` and ``point_valid``
-  are low from the assertion of ``rst_n`` until at least the second ``clk`` edge after its release. The control
-  domain keeps running. AWREADY, WREADY and ARREADY are low while the core is in reset, but a write or read already
-  accepted still completes, and BVALID and RVALID stay asserted until their handshake.
+  are low from the third ``clk`` edge after ``rst_n`` falls, the edge on which the core takes the reset, so the
+  streams can still transfer on that edge and the ones before it. Beats taken then are lost with the profile that the
+  reset cuts, and points taken then belong to that profile. ``cand_ready`` can rise again on the fifth ``clk`` edge
+  after ``rst_n`` rises, and with the block enabled the input takes beats again within eight ``clk`` edges of the
+  release.
+
+  The control domain keeps running. AWREADY, WREADY and ARREADY take the core reset through their own synchronizer.
+  They fall on the third ``ctrl_clk`` edge after ``rst_n`` falls and can rise again on the fifth ``ctrl_clk`` edge
+  after it rises. BVALID and RVALID are not affected by a core reset, so a write or read already accepted still
+  completes, and its response stays asserted until its handshake.
 
 Control reset
   ``ctrl_rst_n`` returns every register, the applied bank and the counters to their defaults (the block is disabled
-  by default), holds every AXI output and ``irq`` low, and leaves the core running. The core finishes the profile it
-  is in with its shadow copy and then, being disabled, takes no further column.
+  by default) on the third ``ctrl_clk`` edge after it falls. A profile that starts up to that edge uses the bank from
+  before, and one that starts after it uses the default bank. AWREADY, WREADY, ARREADY, BVALID, RVALID and ``irq``
+  are low from the same edge. RDATA is masked by RVALID, so it is low whenever no read data is owed. A write or read
+  whose response has not been taken by that edge gets none. The readies can rise again on the fifth ``ctrl_clk`` edge
+  after ``ctrl_rst_n`` rises.
+
+  The core keeps running. It finishes the profile it is in with its shadow copy and then, being disabled, takes no
+  further column once the cleared enable has reached ``cand_ready`` (see Profile start and the block enable).
 
 Minimum length
   Each reset must be held low for at least 8 ``clk`` cycles (4 ``ctrl_clk`` cycles). That covers the synchronizers,
-  the resampling flops and the crossing of the core reset into the control domain.
+  the resampling flops and the crossing of the core reset into the control domain. Every register that a reset
+  clears has taken it by the fourth edge of its own clock after the fall, which is within 4 ``ctrl_clk`` cycles.
 
 Both modes use the same logic.
 

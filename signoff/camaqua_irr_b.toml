@@ -57,7 +57,7 @@ reason = "every response is OKAY by the interface, including a read or write of 
 scheme = "reset"
 from = ["rst_n", "ctrl_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset ports, each reaching only its two-flop synchronizers"
+reason = "asynchronous reset ports, each reaching only the two stages of its synchronizers, whose outputs are resampled by two flops on the same clock before they reach any other register"
 
 [[timing.macro_pin]]
 name = ["u_*/u_macro/addr0*", "u_*/u_macro/addr1*", "u_*/u_macro/wmask0*"]

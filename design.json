@@ -39,11 +39,13 @@
       "+test=vectors +case=framing",
       "+test=vectors +case=config",
       "+test=vectors +case=core_reset",
+      "+test=vectors +case=held_start",
       "+test=stalls",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+23",
       "+test=reset_phases",
-      "+test=axi"
+      "+test=axi",
+      "+test=boundary"
     ]
   },
   "spec": "doc/specification.rst",

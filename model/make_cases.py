@@ -489,12 +489,59 @@ def case_core_reset():
     return items
 
 
+def case_held_start():
+    rng = random.Random(0x57A7)
+    scene = Scene(rng, CONFIG_MAIN)
+    t = 0
+
+    def next_profile():
+        nonlocal t
+        words = scene.profile(t)
+        t += 1
+        return words
+
+    def cut_at_291(words):
+        return words[:291] + [with_markers(words[294], start=False, end_marker=False)]
+
+    # Two banks at the extremes of the no-return cost, the second only staged.
+    never = {**CONFIG_MAIN, irr.REG_NORETURN: 0x00000000}
+    always = {**CONFIG_MAIN, irr.REG_NORETURN: 0x00007FFF}
+    items = configure(never, irr.CTRL_ENABLE | irr.CTRL_APPLY)
+    items.append(write(irr.REG_NORETURN, always[irr.REG_NORETURN]))
+    items.append(point_ready_always())
+
+    # The start beat waits out the fill of a framing error, and the apply written just after its handshake must
+    # wait for the next profile.
+    items += beats(cut_at_291(next_profile()), first_gap=110)
+    following = beats(next_profile(), first_gap=0)
+    items += following[:1] + [write(irr.REG_CTRL, irr.CTRL_ENABLE | irr.CTRL_APPLY)] + following[1:]
+    items += beats(next_profile())
+
+    # The same with a history clear. Profile 6 is scored against profile 4, and the clear goes to profile 7.
+    items += configure(CONFIG_MAIN)
+    items += beats(next_profile())
+    items += beats(next_profile())
+    items += beats(cut_at_291(next_profile()))
+    following = beats(next_profile(), first_gap=0)
+    items += following[:1] + [write(irr.REG_CTRL, ENABLE_ALL | irr.CTRL_CLEAR)] + following[1:200]
+    items.append(check(irr.REG_STATUS, 0x2))
+    items += following[200:]
+    items += beats(next_profile())
+    items += beats(next_profile())
+    items += beats(next_profile())
+
+    items.append(drain())
+    items += counter_checks(profiles=10, framing=2, interrupts=irr.INT_PROFILE | irr.INT_FRAMING)
+    return items
+
+
 CASES = {
     "workload": case_workload,
     "gaps": case_gaps,
     "framing": case_framing,
     "config": case_config,
     "core_reset": case_core_reset,
+    "held_start": case_held_start,
 }
 
 
@@ -559,6 +606,9 @@ CASE_TEXT = {
     "core_reset": "Core resets of 8 cycles at column 400 with the output busy, at column 700 with the output "
                   "drained, and just after a last column. Counter writes, and staging writes that must not "
                   "reach the profiles after a reset.",
+    "held_start": "A start beat offered while a framing error at column 291 is filled, with the block enabled "
+                  "throughout. An apply written just after its handshake, between no-return costs of 0 and "
+                  "0x7FFF, and later a history clear written the same way, must both wait for the next profile.",
 }
 
 

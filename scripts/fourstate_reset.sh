@@ -16,7 +16,7 @@ IVERILOG=${IVERILOG:-/usr/local/bin/iverilog}
 VVP=${VVP:-$(dirname "$IVERILOG")/vvp}
 CELLS=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 BENCH=tests/fourstate/camaqua_irr_fourstate_tb.sv
-OUT=build/fourstate/$(basename "${netlist:-rtl}" .v)
+OUT=${FOURSTATE_BUILD:-build/fourstate}/$(basename "${netlist:-rtl}" .v)
 mkdir -p "$OUT"
 
 for tool in "$IVERILOG" "$VVP"; do
@@ -53,17 +53,19 @@ grep -q '^FOURSTATE DONE$' "$OUT/sim.log" || fail "simulation did not finish ($O
 
 # figures
 declare -A figure
-for name in edges_checked reset_edges unknown reset_nonzero timeouts points; do
+for name in edges_checked reset_edges quiet_outputs unknown reset_nonzero timeouts points; do
     value=$(sed -n "s/^FIGURE fourstate_$name \([0-9][0-9]*\)$/\1/p" "$OUT/sim.log")
     [ -n "$value" ] || fail "no figure fourstate_$name in $OUT/sim.log"
     figure[$name]=$value
     echo "FIGURE fourstate_$name $value"
 done
 
-# Two resets of 8 edges each must have been seen, and the checked window must not be empty.
+# Two resets of 8 edges each must have been seen, each output must have been held to 0 in both, and the
+# checked window must not be empty.
 [ "${figure[reset_edges]}" -eq 16 ] || fail "${figure[reset_edges]} edges in reset, not 16"
+[ "${figure[quiet_outputs]}" -eq 16 ] || fail "${figure[quiet_outputs]} of 16 outputs checked in reset"
 [ "${figure[edges_checked]}" -gt 1000 ] || fail "only ${figure[edges_checked]} edges checked"
 [ "${figure[unknown]}" -eq 0 ] || fail "${figure[unknown]} unknown control outputs after reset"
-[ "${figure[reset_nonzero]}" -eq 0 ] || fail "${figure[reset_nonzero]} control outputs not 0 during reset"
+[ "${figure[reset_nonzero]}" -eq 0 ] || fail "${figure[reset_nonzero]} control outputs not 0 in reset once taken"
 [ "${figure[timeouts]}" -eq 0 ] || fail "${figure[timeouts]} handshakes timed out"
-echo "PASS: no control output unknown after reset or nonzero during it (${netlist:-RTL})"
+echo "PASS: no control output unknown after reset or nonzero in reset once taken (${netlist:-RTL})"

@@ -126,6 +126,12 @@ module camaqua_irr_tb;
   int ctrl_reset_count = 0;
   longint unsigned core_assert_edge = 0;
   longint unsigned core_release_edge = 0;
+  longint unsigned core_assert_ctrl_edge = 0;
+  longint unsigned core_release_ctrl_edge = 0;
+  longint unsigned ctrl_assert_edge = 0;
+  longint unsigned ctrl_release_edge = 0;
+  longint unsigned ctrl_assert_clk_edge = 0;
+  longint unsigned ready_fall_edge = 0;
   bit vector_mode = 1'b0;
   int profiles_started = 0;
   bit applied_no_return = 1'b0;
@@ -150,16 +156,22 @@ module camaqua_irr_tb;
 
   // clocks
   // ctrl_clk toggles on every clk rising edge, so its rising edges fall on every other one.
+  realtime clk_rise_time = -1.0;
+  realtime ctrl_rise_time = -1.0;
+
   initial begin : clock_generator
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 12.0;
     forever begin
       #(period_ns / 2.0);
+      clk_rise_time = $realtime;
       clk = 1'b1;
       ctrl_clk = !ctrl_clk;
       edge_count = edge_count + 1;
-      if (ctrl_clk)
+      if (ctrl_clk) begin
+        ctrl_rise_time = $realtime;
         ctrl_edge_count = ctrl_edge_count + 1;
+      end
       #(period_ns / 2.0);
       clk = 1'b0;
     end
@@ -244,6 +256,7 @@ module camaqua_irr_tb;
     if (core) begin
       rst_n = 1'b0;
       core_assert_edge = edge_count;
+      core_assert_ctrl_edge = ctrl_edge_count;
       core_reset_count++;
       profiles_started = 0;
       if (vector_mode)
@@ -253,6 +266,8 @@ module camaqua_irr_tb;
     end
     if (control) begin
       ctrl_rst_n = 1'b0;
+      ctrl_assert_edge = ctrl_edge_count;
+      ctrl_assert_clk_edge = edge_count;
       ctrl_reset_count++;
       applied_no_return = 1'b0;
     end
@@ -260,9 +275,12 @@ module camaqua_irr_tb;
     if (core) begin
       rst_n = 1'b1;
       core_release_edge = edge_count;
+      core_release_ctrl_edge = ctrl_edge_count;
     end
-    if (control)
+    if (control) begin
       ctrl_rst_n = 1'b1;
+      ctrl_release_edge = ctrl_edge_count;
+    end
   endtask
 
   task automatic pulse_reset(input bit core, input bit control, input int cycles, input int phase);
@@ -270,9 +288,49 @@ module camaqua_irr_tb;
     reset_now(core, control, cycles);
   endtask
 
-  // cand_ready and point_valid stay low up to the second clk edge after the release
+  // Port timing around a reset
+  // A reset falls between two edges of a port's clock. Its port flops take it on the third edge
+  // after the fall, or on the fourth when the fall meets the first edge's setup window, and can rise
+  // again on the fifth edge after the release. The functions take the edge counts after the last
+  // rising edge.
+  localparam int RESET_TAKEN_EDGE = 4;
+  localparam int RELEASE_RISE_EDGE = 5;
+
+  // core traffic is ignored from the fall until the earliest rise
   function automatic bit core_quiet();
-    return !rst_n || (edge_count + 1 <= core_release_edge + 2);
+    return !rst_n || (edge_count < core_release_edge + RELEASE_RISE_EDGE);
+  endfunction
+
+  function automatic bit held_low(input bit in_reset, input int resets, input longint unsigned edges,
+                                  input longint unsigned asserted, input longint unsigned released);
+    if (resets == 0)
+      return 1'b0;
+    if (in_reset)
+      return edges >= asserted + RESET_TAKEN_EDGE;
+    return edges < released + RELEASE_RISE_EDGE;
+  endfunction
+
+  function automatic string reset_age(input bit in_reset, input longint unsigned edges,
+                                     input longint unsigned asserted, input longint unsigned released,
+                                     input string port);
+    if (in_reset)
+      return $sformatf("after edge %0d of its clock since %s fell", edges - asserted, port);
+    return $sformatf("after edge %0d of its clock since %s rose", edges - released, port);
+  endfunction
+
+  // cand_ready and point_valid
+  function automatic bit core_held();
+    return held_low(!rst_n, core_reset_count, edge_count, core_assert_edge, core_release_edge);
+  endfunction
+
+  // AWREADY, WREADY and ARREADY in a core reset
+  function automatic bit core_held_ctrl();
+    return held_low(!rst_n, core_reset_count, ctrl_edge_count, core_assert_ctrl_edge, core_release_ctrl_edge);
+  endfunction
+
+  // every AXI output and irq in a control reset
+  function automatic bit ctrl_held();
+    return held_low(!ctrl_rst_n, ctrl_reset_count, ctrl_edge_count, ctrl_assert_edge, ctrl_release_edge);
   endfunction
 
   `include "irr_tb_memories.sv"
@@ -281,31 +339,27 @@ module camaqua_irr_tb;
   `include "irr_tb_runs.sv"
 
   // port monitor
-  // Checks on every core cycle that a port in reset is quiet, that the registered control
-  // outputs change only on ctrl_clk edges, and counts stalled beats.
+  // Checks on every core cycle that a port in reset is quiet, and counts stalled beats.
   initial begin : port_monitor
-    logic [38:0] control_outputs;
-    logic [38:0] previous_outputs;
-    longint unsigned previous_ctrl_edge;
-    int previous_ctrl_resets;
-    bit previous_ctrl_in_reset;
-    previous_outputs = '0;
-    previous_ctrl_edge = 0;
-    previous_ctrl_resets = 0;
-    previous_ctrl_in_reset = 1'b1;
+    bit ready_before;
+    ready_before = 1'b0;
     forever begin
       next_cycle();
       settle();
+      if (ready_before && !cand_ready)
+        ready_fall_edge = edge_count;
+      ready_before = cand_ready;
+
       // Before the first core reset the outputs hold whatever state the flops powered up in, which no
       // requirement sets: the gate simulation of the B netlist from random flop values failed here at
       // cycle 1 with rst_n not yet asserted. The check starts with the first reset.
-      if (core_quiet() && core_reset_count > 0) begin
+      if (core_held()) begin
         if (cand_ready !== 1'b0)
-          fail("cand_ready is high while the core is in reset");
+          fail({"cand_ready is high ", reset_age(!rst_n, edge_count, core_assert_edge, core_release_edge, "rst_n")});
         if (point_valid !== 1'b0)
-          fail("point_valid is high while the core is in reset");
+          fail({"point_valid is high ", reset_age(!rst_n, edge_count, core_assert_edge, core_release_edge, "rst_n")});
       end
-      else if (cand_valid && !cand_ready) begin
+      if (!core_quiet() && cand_valid && !cand_ready) begin
         if (stall_cycles == 0)
           first_stall_edge = edge_count + 1;
         stall_cycles++;
@@ -316,23 +370,39 @@ module camaqua_irr_tb;
         if (cand_data[107] && cand_data[105:96] == 10'd1023)
           last_column_edges.push_back(edge_count + 1);
       end
-      if (!rst_n && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000)
-        fail($sformatf("AWREADY %b WREADY %b ARREADY %b while the core is in reset",
-                       s_axi_awready, s_axi_wready, s_axi_arready));
-      control_outputs = {irq, s_axi_bvalid, s_axi_bresp, s_axi_rvalid, s_axi_rresp, s_axi_rdata};
-      if (!ctrl_rst_n) begin
-        if ({s_axi_awready, s_axi_wready, s_axi_arready, control_outputs} !== '0)
-          fail("an AXI output or irq is high during a control reset");
-      end
-      else if (!previous_ctrl_in_reset && previous_ctrl_resets == ctrl_reset_count &&
-               previous_ctrl_edge == ctrl_edge_count && control_outputs !== previous_outputs)
-        fail("irq, B or R outputs changed between ctrl_clk edges");
-      previous_outputs = control_outputs;
-      previous_ctrl_edge = ctrl_edge_count;
-      previous_ctrl_resets = ctrl_reset_count;
-      previous_ctrl_in_reset = !ctrl_rst_n;
+      if (core_held_ctrl() && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000)
+        fail($sformatf("AWREADY %b WREADY %b ARREADY %b %s", s_axi_awready, s_axi_wready, s_axi_arready,
+                       reset_age(!rst_n, ctrl_edge_count, core_assert_ctrl_edge, core_release_ctrl_edge, "rst_n")));
+      if (ctrl_held() && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_bresp, s_axi_rvalid,
+                          s_axi_rresp, s_axi_rdata, irq} !== '0)
+        fail({"an AXI output or irq is high ",
+              reset_age(!ctrl_rst_n, ctrl_edge_count, ctrl_assert_edge, ctrl_release_edge, "ctrl_rst_n")});
     end
   end
+
+  // Handshake outputs change only on a rising edge of their own clock, in reset too, because the
+  // logic that reads them is not reset between edges. Power-up values are set at time 0.
+  task automatic check_edge(input string name, input realtime rise_time);
+    if ($realtime > 0.0 && $realtime != rise_time)
+      fail($sformatf("%s changed at %0.3f ns, between rising edges of its clock", name, $realtime));
+  endtask
+
+  always @(cand_ready)
+    check_edge("cand_ready", clk_rise_time);
+  always @(point_valid)
+    check_edge("point_valid", clk_rise_time);
+  always @(s_axi_awready)
+    check_edge("AWREADY", ctrl_rise_time);
+  always @(s_axi_wready)
+    check_edge("WREADY", ctrl_rise_time);
+  always @(s_axi_arready)
+    check_edge("ARREADY", ctrl_rise_time);
+  always @(s_axi_bvalid or s_axi_bresp)
+    check_edge("BVALID or BRESP", ctrl_rise_time);
+  always @(s_axi_rvalid or s_axi_rresp or s_axi_rdata)
+    check_edge("RVALID, RRESP or RDATA", ctrl_rise_time);
+  always @(irq)
+    check_edge("irq", ctrl_rise_time);
 
   // run selection
   initial begin : run
@@ -358,6 +428,8 @@ module camaqua_irr_tb;
         run_axi();
       "stalls":
         run_stalls();
+      "boundary":
+        run_boundary();
       default:
         fail({"unknown test ", test_name});
     endcase

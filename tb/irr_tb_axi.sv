@@ -176,6 +176,30 @@
       fail($sformatf("read of %03h cut short", address));
   endtask
 
+  // Writes CTRL with AW and W together, and switches the bank that the bench expects right after
+  // the edge that performs the write, before the sample of the next edge.
+  longint unsigned control_edge = 0;
+
+  task automatic write_control(input logic [31:0] value, input bit no_return);
+    bit aw_done;
+    bit w_done;
+    bit b_done;
+    fork
+      aw_send(REG_CTRL, 0, aw_done);
+      begin
+        w_send(value, 4'hF, 0, w_done);
+        if (w_done && value[1])
+          applied_no_return = no_return;
+        control_edge = w_handshake_clk_edge;
+      end
+    join
+    if (!(aw_done && w_done) || aw_handshake_clk_edge != w_handshake_clk_edge)
+      fail($sformatf("the write of %08h to CTRL was not taken on one edge", value));
+    b_take(0, b_done);
+    if (!b_done)
+      fail($sformatf("the write of %08h to CTRL was cut short", value));
+  endtask
+
   task automatic check_register(input logic [11:0] address, input logic [31:0] expected, input string what = "");
     logic [31:0] value;
     axi_read(address, value);
@@ -191,6 +215,8 @@
   longint unsigned irq_fall_edge = 0;
   longint unsigned w_handshake_edge = 0;
   longint unsigned ar_handshake_edge = 0;
+  longint unsigned aw_handshake_clk_edge = 0;
+  longint unsigned w_handshake_clk_edge = 0;
 
   initial begin : axi_monitor
     int aw_count;
@@ -237,11 +263,14 @@
         fail("BRESP is not OKAY");
       if (s_axi_rvalid && s_axi_rresp !== 2'b00)
         fail("RRESP is not OKAY");
-      if (s_axi_awvalid && s_axi_awready)
+      if (s_axi_awvalid && s_axi_awready) begin
         aw_count++;
+        aw_handshake_clk_edge = edge_count + 1;
+      end
       if (s_axi_wvalid && s_axi_wready) begin
         w_count++;
         w_handshake_edge = ctrl_edge_count + 1;
+        w_handshake_clk_edge = edge_count + 1;
         stall_at_write = stall_cycles;
       end
       if (s_axi_bvalid && s_axi_bready)

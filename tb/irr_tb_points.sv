@@ -15,6 +15,7 @@
   localparam int READY_RANDOM = 1;
   localparam int READY_BURST = 2;
   localparam int READY_HOLD_LAST = 3;
+  localparam int READY_PAUSE = 4;
   int ready_mode = READY_ALWAYS;
   logic [31:0] ready_state = 32'h1;
   int ready_percent = 0;
@@ -23,6 +24,7 @@
   int burst_count = 0;
   int burst_phase = 0;
   bit release_last_point = 1'b0;
+  longint unsigned pause_end_edge = 0;
 
   function automatic logic [31:0] xorshift(input logic [31:0] value);
     logic [31:0] next = value;
@@ -136,6 +138,14 @@
       end
       READY_HOLD_LAST:
         point_ready = !(point_valid && point_data[29]) || release_last_point;
+      READY_PAUSE: begin
+        point_ready = (burst_count >= burst_length);
+        burst_count++;
+        if (point_ready) begin
+          pause_end_edge = edge_count + 1;
+          ready_mode = READY_ALWAYS;
+        end
+      end
       default:
         point_ready = 1'b1;
     endcase

@@ -667,3 +667,210 @@
       wait_drained(4000);
     end
   endtask
+
+  // profile starts at a boundary
+  // A profile uses the bank and takes the history clear in force just before the edge that takes
+  // its column 0, and a start beat taken at a boundary always starts its profile on that edge.
+  // The bank that the bench expects is switched right after the edge that performs an apply.
+  task automatic boundary_status(input logic [31:0] expected, input string when);
+    logic [31:0] status;
+    axi_read(REG_STATUS, status);
+    if (status !== expected)
+      fail($sformatf("STATUS reads %08h %s, expected %08h", status, when, expected));
+  endtask
+
+  // STATUS as it stands after the eighth ctrl_clk edge from the start beat's edge
+  task automatic status_after_start(input logic [31:0] expected, input string when);
+    longint unsigned start_ctrl_edge;
+    wait (start_edge != 0 && edge_count >= start_edge);
+    start_ctrl_edge = ctrl_edge_count;
+    wait (ctrl_edge_count >= start_ctrl_edge + 8);
+    boundary_status(expected, when);
+  endtask
+
+  // Offers the next start beat with the block disabled at a boundary: it must not be taken.
+  task automatic boundary_refused(input int id, input int cycles);
+    logic [111:0] beat = directed_beat(id, 0);
+    repeat (cycles) begin
+      next_cycle();
+      cand_valid = 1'b1;
+      cand_data = beat;
+      settle();
+      if (cand_ready)
+        fail($sformatf("cand_ready is high at a boundary with the block disabled (profile %0d)", id));
+    end
+  endtask
+
+  // Case A: the start beat of profile C is offered with the enable while the traceback of B cannot
+  // read, since point_ready went low with A's last 16 points unsent and they fill the output FIFO.
+  // The apply and the clear written a few edges later belong to C only when C's start beat is
+  // taken after them.
+  task automatic boundary_interlock();
+    bit intact;
+    bit clear_first;
+    longint unsigned clear_edge;
+    axi_write(REG_NORETURN, 32'h0);
+    write_control(CTRL_ENABLE | CTRL_APPLY, 1'b1);
+    axi_write(REG_NORETURN, 32'h00007FFF);
+    stream_profile(700, 24, intact);
+    fork
+      stream_profile(701, 0, intact);
+      begin
+        wait (stream_id == 701 && expect_queue.size() <= 16);
+        burst_length = 500;
+        burst_count = 0;
+        ready_mode = READY_PAUSE;
+      end
+    join
+    repeat (2)
+      next_ctrl_cycle();
+    axi_write(REG_CTRL, 32'h0);
+    wait_cycles(150);
+    start_edge = 0;
+    fork
+      stream_profile(702, 0, intact);
+      begin
+        axi_write(REG_CTRL, CTRL_ENABLE);
+        write_control(CTRL_ENABLE | CTRL_APPLY | CTRL_CLEAR, 1'b0);
+        clear_edge = control_edge;
+      end
+    join
+    wait_drained(4000);
+    clear_first = clear_edge < start_edge;
+    $display("boundary: start beat taken on edge %0d, apply and clear on edge %0d, point_ready high from edge %0d",
+             start_edge, clear_edge, pause_end_edge);
+    if (start_edge <= pause_end_edge)
+      fail($sformatf("%s on edge %0d, before the previous traceback could start (point_ready low until edge %0d)",
+                     "a start beat was taken", start_edge, pause_end_edge));
+    boundary_status(clear_first ? 32'h0 : 32'h2, "after the profile whose start beat met the clear");
+    stream_profile(703, 24, intact);
+    wait_drained(4000);
+  endtask
+
+  // Case B: CTRL = 0 is performed on one ctrl_clk edge and the start beat is taken on the next
+  // clk edge, with cand_ready still high from before. A first write finds that edge. The start
+  // beat meets the disable once while searching and once at column 0 after a whole profile.
+  task automatic boundary_disable_trial(input int id, input bit running, input longint unsigned latency);
+    bit intact;
+    axi_write(REG_NORETURN, 32'h0);
+    write_control(CTRL_ENABLE | CTRL_APPLY, 1'b1);
+    axi_write(REG_NORETURN, 32'h00007FFF);
+    if (running) begin
+      stream_profile(id, 24, intact);
+      wait_drained(4000);
+    end
+    write_control(CTRL_ENABLE | CTRL_CLEAR, 1'b1);
+    boundary_status(32'h2, "with a history clear requested");
+    wait_cycles(8);
+    if (!cand_ready)
+      fail("cand_ready is low at a boundary with the block enabled");
+    start_edge = 0;
+    fork
+      stream_profile(id + 1, 0, intact, 1'b0, 1'b0, '0, 1'b0, 1'b1);
+      begin
+        control_edge = 0;
+        fork
+          write_control(32'h0, 1'b1);
+          begin
+            wait (control_edge != 0);
+            start_target = control_edge + latency;
+          end
+        join
+      end
+      status_after_start(32'h0, "8 ctrl_clk cycles after a start beat taken on the edge after the disable");
+    join
+    if (!intact)
+      fail("the profile started on the edge after the disable was cut");
+    wait_drained(4000);
+    fork
+      stream_profile(id + 2, 0, intact);
+      begin
+        boundary_refused(id + 2, 200);
+        write_control(CTRL_ENABLE | CTRL_APPLY, 1'b0);
+      end
+    join
+    wait_drained(4000);
+  endtask
+
+  task automatic boundary_disable();
+    bit intact;
+    longint unsigned latency;
+    axi_write(REG_CTRL, CTRL_ENABLE);
+    stream_profile(710, 24, intact);
+    wait_drained(4000);
+    wait_cycles(8);
+    if (!cand_ready)
+      fail("cand_ready is low at a boundary with the block enabled");
+    write_control(32'h0, 1'b1);
+    wait_cycles(4);
+    if (ready_fall_edge <= control_edge)
+      fail("cand_ready did not fall after the enable was cleared");
+    latency = ready_fall_edge - control_edge;
+    $display("boundary: cand_ready falls %0d clk edges after the write that clears the enable", latency);
+    boundary_disable_trial(711, 1'b0, latency);
+    boundary_disable_trial(714, 1'b1, latency);
+  endtask
+
+  // Case C: a control reset clears the enable and the applied bank on one ctrl_clk edge, and the
+  // start beat is taken on the next clk edge. The profile runs on the default bank to its end.
+  task automatic boundary_control_reset_trial(input int id, input bit running, input longint unsigned latency);
+    bit intact;
+    axi_write(REG_NORETURN, 32'h0);
+    write_control(CTRL_ENABLE | CTRL_APPLY, 1'b1);
+    if (running) begin
+      stream_profile(id, 24, intact);
+      wait_drained(4000);
+    end
+    wait_cycles(8);
+    if (!cand_ready)
+      fail("cand_ready is low at a boundary with the block enabled");
+    start_edge = 0;
+    fork
+      stream_profile(id + 1, 0, intact, 1'b0, 1'b0, '0, 1'b0, 1'b1);
+      begin
+        reset_phase(0);
+        start_target = edge_count + latency;
+        reset_now(1'b0, 1'b1, 8);
+      end
+    join
+    if (!intact)
+      fail("the profile started on the edge after a control reset was cut");
+    boundary_status(32'h0, "after a control reset");
+    wait_drained(4000);
+    fork
+      stream_profile(id + 2, 0, intact);
+      begin
+        boundary_refused(id + 2, 200);
+        axi_write(REG_CTRL, CTRL_ENABLE);
+      end
+    join
+    wait_drained(4000);
+  endtask
+
+  task automatic boundary_control_reset();
+    bit intact;
+    longint unsigned latency;
+    axi_write(REG_CTRL, CTRL_ENABLE);
+    stream_profile(720, 24, intact);
+    wait_drained(4000);
+    wait_cycles(8);
+    pulse_reset(1'b0, 1'b1, 8, 0);
+    if (ready_fall_edge <= ctrl_assert_clk_edge)
+      fail("cand_ready did not fall after a control reset");
+    latency = ready_fall_edge - ctrl_assert_clk_edge;
+    $display("boundary: cand_ready falls %0d clk edges after ctrl_rst_n", latency);
+    boundary_control_reset_trial(721, 1'b0, latency);
+    boundary_control_reset_trial(724, 1'b1, latency);
+  endtask
+
+  task automatic run_boundary();
+    string part = "all";
+    void'($value$plusargs("part=%s", part));
+    pulse_reset(1'b1, 1'b1, 8, 1);
+    if (part == "all" || part == "interlock")
+      boundary_interlock();
+    if (part == "all" || part == "disable")
+      boundary_disable();
+    if (part == "all" || part == "control_reset")
+      boundary_control_reset();
+  endtask

@@ -9,6 +9,18 @@
   bit start_no_return = 1'b0;
   longint unsigned start_edge = 0;
 
+  task automatic note_taken(input logic [111:0] beat);
+    // A beat taken in the first edges of a core reset is lost with the reset.
+    accept_resets = rst_n ? core_reset_count : -1;
+    if (beat[106] && beat[105:96] == 10'd0) begin
+      start_resets = accept_resets;
+      start_sequence = profiles_started;
+      start_no_return = applied_no_return;
+      start_edge = edge_count + 1;
+      profiles_started++;
+    end
+  endtask
+
   // Offers a beat from the next cycle on and returns just after the edge that takes it.
   task automatic offer_beat(input logic [111:0] beat);
     int cycles = 0;
@@ -23,16 +35,31 @@
       if (cycles > beat_limit)
         fail($sformatf("beat for column %0d not taken in %0d cycles", beat[105:96], beat_limit));
     end
-    accept_resets = core_reset_count;
-    if (beat[106] && beat[105:96] == 10'd0) begin
-      start_resets = core_reset_count;
-      start_sequence = profiles_started;
-      start_no_return = applied_no_return;
-      start_edge = edge_count + 1;
-      profiles_started++;
-    end
+    note_taken(beat);
     after_edge();
     cand_valid = 1'b0;
+  endtask
+
+  // Offers a beat in the one cycle before clk edge start_target, which another process sets, and
+  // requires the edge to take it.
+  longint unsigned start_target = 0;
+
+  task automatic offer_beat_on_edge(input logic [111:0] beat);
+    wait (start_target != 0);
+    do
+      next_cycle();
+    while (edge_count + 1 < start_target);
+    if (edge_count + 1 != start_target)
+      fail($sformatf("the beat for edge %0d was placed too late", start_target));
+    cand_valid = 1'b1;
+    cand_data = beat;
+    settle();
+    if (!cand_ready)
+      fail($sformatf("cand_ready is low before edge %0d, which was to take the start beat", start_target));
+    note_taken(beat);
+    after_edge();
+    cand_valid = 1'b0;
+    start_target = 0;
   endtask
 
   task automatic idle_stream(input int cycles);
@@ -139,7 +166,7 @@
   // With stop_at_reset the rest of the profile is not offered once a core reset has cut it.
   task automatic stream_profile(input int id, input int gap, output bit intact, input bit either = 1'b0,
                                 input bit write_on_start = 1'b0, input logic [31:0] start_write = '0,
-                                input bit stop_at_reset = 1'b0);
+                                input bit stop_at_reset = 1'b0, input bit start_on_edge = 1'b0);
     int resets = core_reset_count;
     bit stopped = 1'b0;
     idle_stream(gap);
@@ -157,6 +184,8 @@
       stream_waiting = 1'b1;
       if (write_on_start && column == 0)
         offer_beat_with_write(beat, start_write);
+      else if (start_on_edge && column == 0)
+        offer_beat_on_edge(beat);
       else
         offer_beat(beat);
       stream_waiting = 1'b0;

@@ -1,10 +1,12 @@
-// Four-state reset check of camaqua_irr: no control output unknown after reset, all low during it
+// Four-state reset check of camaqua_irr: no control output unknown after reset, all low in reset once taken
 `timescale 1ns / 1ps
 
 module camaqua_irr_fourstate_tb;
 
   localparam int RESET_CYCLES = 8;
   localparam int SETTLE_EDGES = 4;
+  localparam int RESET_TAKEN_EDGE = 4;
+  localparam int RELEASE_RISE_EDGE = 5;
   localparam int HANDSHAKE_CYCLES = 64;
   localparam int TRACEBACK_CYCLES = 4000;
   localparam int REPORT_LIMIT = 20;
@@ -99,6 +101,7 @@ module camaqua_irr_fourstate_tb;
                         s_axi_rvalid, irq};
   string control_names [8] = '{"cand_ready", "point_valid", "s_axi_awready", "s_axi_wready", "s_axi_bvalid",
                                "s_axi_arready", "s_axi_rvalid", "irq"};
+  bit on_core_clock [8] = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
 
   logic in_reset = 1'b0;
   int   edges_since_release = -1;
@@ -109,18 +112,12 @@ module camaqua_irr_fourstate_tb;
   int   timeouts = 0;
   int   points = 0;
   int   reports = 0;
+  int   resets = 0;
 
   // Values are read at the edge, before any flop updates, as the design's own flops see them.
   always @(posedge clk) begin
-    if (in_reset) begin
+    if (in_reset)
       edges_in_reset++;
-      for (int i = 0; i < 8; i++)
-        if (control[7 - i] !== 1'b0) begin
-          reset_nonzero++;
-          if (reports++ < REPORT_LIMIT)
-            $display("RESET %0t %s = %b during reset", $time, control_names[i], control[7 - i]);
-        end
-    end
     else if (edges_since_release >= 0) begin
       edges_since_release++;
       if (edges_since_release >= SETTLE_EDGES) begin
@@ -138,6 +135,55 @@ module camaqua_irr_fourstate_tb;
       points++;
   end
 
+  // The resets fall between edges. An output takes its reset on the third edge of its own clock
+  // after the fall, or the fourth when the fall meets the first edge's setup window, and can rise
+  // again on the fifth edge after the release. Each output must be 0 in the cycles between, read
+  // in mid-cycle after its last edge.
+  int clk_edges = 0;
+  int ctrl_edges = 0;
+  int clk_fall = 0;
+  int ctrl_fall = 0;
+  int clk_release = 0;
+  int ctrl_release = 0;
+  bit quiet_seen [2][8];
+
+  always @(posedge clk)
+    clk_edges++;
+
+  always @(posedge ctrl_clk)
+    ctrl_edges++;
+
+  function automatic bit quiet_window(input int i);
+    int edges;
+    int fall;
+    int rise;
+    edges = on_core_clock[i] ? clk_edges : ctrl_edges;
+    fall = on_core_clock[i] ? clk_fall : ctrl_fall;
+    rise = on_core_clock[i] ? clk_release : ctrl_release;
+    return resets > 0 && edges >= fall + RESET_TAKEN_EDGE && (in_reset || edges < rise + RELEASE_RISE_EDGE);
+  endfunction
+
+  always @(negedge clk)
+    for (int i = 0; i < 8; i++)
+      if (quiet_window(i)) begin
+        quiet_seen[resets - 1][i] = 1'b1;
+        if (control[7 - i] !== 1'b0) begin
+          reset_nonzero++;
+          if (reports++ < REPORT_LIMIT)
+            $display("RESET %0t %s = %b, %0d edges of its clock after the reset fell", $time, control_names[i],
+                     control[7 - i], on_core_clock[i] ? clk_edges - clk_fall : ctrl_edges - ctrl_fall);
+        end
+      end
+
+  function automatic int quiet_outputs();
+    int count;
+    count = 0;
+    for (int r = 0; r < 2; r++)
+      for (int i = 0; i < 8; i++)
+        count += quiet_seen[r][i];
+    return count;
+  endfunction
+
   // Both resets are asserted and released between clk edges, for exactly the minimum length.
   task automatic pulse_resets();
     @(negedge clk);
@@ -145,11 +191,16 @@ module camaqua_irr_fourstate_tb;
     rst_n = 1'b0;
     ctrl_rst_n = 1'b0;
     in_reset = 1'b1;
+    resets++;
+    clk_fall = clk_edges;
+    ctrl_fall = ctrl_edges;
     repeat (RESET_CYCLES) @(posedge clk);
     #1;
     rst_n = 1'b1;
     ctrl_rst_n = 1'b1;
     in_reset = 1'b0;
+    clk_release = clk_edges;
+    ctrl_release = ctrl_edges;
     edges_since_release = 0;
   endtask
 
@@ -299,6 +350,7 @@ module camaqua_irr_fourstate_tb;
     $display("FIGURE fourstate_edges_checked %0d", edges_known);
     $display("FIGURE fourstate_reset_edges %0d", edges_in_reset);
     $display("FIGURE fourstate_unknown %0d", unknown);
+    $display("FIGURE fourstate_quiet_outputs %0d", quiet_outputs());
     $display("FIGURE fourstate_reset_nonzero %0d", reset_nonzero);
     $display("FIGURE fourstate_timeouts %0d", timeouts);
     $display("FIGURE fourstate_points %0d", points);

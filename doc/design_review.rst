@@ -5,7 +5,8 @@ Design review
 The plan was read against the requirements by readers who had no part in writing it. Each row gives a case that
 broke the plan as first written, its severity, the fix that the specification now carries, and the test or run that
 covers it. Rows DR-1 to DR-10 come from the first review of the plan. Rows SR-1 to SR-6 come from a second reading of
-the plan, made after the specification was started.
+the plan, made after the specification was started. Rows LR-1 to LR-3 come from a report on the RTL after its first
+layouts, and were repaired at 4f4978b.
 
 Bench runs are named by their plusargs (``resets`` is ``+test=resets``, ``vectors/framing`` is ``+test=vectors
 +case=framing``). Run records are in ``runs/``.
@@ -80,6 +81,18 @@ SR-5             medium   Staging writes made after apply leak into the set   Ap
                           being applied                                       the bank on one edge                             writes after apply have no effect)
 SR-6             medium   The start beat that causes a framing error could    The start beat with column 0 is held and         bench ``vectors/framing`` (start marker in
                           be discarded, losing a whole good profile           becomes column 0 after the fill                  mid-profile)
+LR-1             high     A start beat taken while searching waits for the    While searching, cand_ready rises only when a   bench ``vectors/held_start`` (apply and
+                          interlock in the hold register, so its profile      start beat taken on the next edge can become    clear after the handshake, after a fill),
+                          starts later with a bank and a history clear        column 0 on that edge                           ``boundary`` (start beat while traceback
+                          written after the handshake                                                                         waits on the output)
+LR-2             high     A start beat taken on the clk edge after the enable A beat that the port takes at a profile         bench ``boundary`` (disable and control
+                          is cleared is held until the block is enabled again boundary is handled with the enable that raised reset, while searching and at column 0)
+                                                                              cand_ready, so its profile starts and runs to
+                                                                              its end
+LR-3             high     The port handshake flops clear asynchronously, at   No flop but the synchronizer stages has an      edge assertion in every bench run,
+                          any moment of the cycle, while the logic that reads asynchronous clear. Each port flop takes the    ``reset_sweep`` (resets at every half
+                          them is not reset, so master and block can disagree resampled reset on the same edge as the logic   period), four-state simulation
+                          on a handshake                                      that reads it
 ================ ======== =================================================== =============================================== ===========================================
 
 Smaller corrections taken from the first review: the SRAM Liberty puts read data 0.36 to 0.53 ns after the falling

@@ -223,8 +223,12 @@ detailed_route {*}$route_args
 # Every round repairs at the rule's own ratios, as in A's routed repair and final stage. With a 30%
 # margin, the first attempt of run e6 put 1,426 diodes on its 69 antenna nets and the nets near them,
 # which alone are 2.8% of A's standard cells against the ECO's 4% budget of touched cells.
+# The rounds go on while nets remain, at most eight, here and in the routed check. In run r21 three
+# rounds in each left one net into an SRAM data pin (u_row_sram_5/net8057, 464 um of met4 into din0[2],
+# a side-area ratio of 12,419 against 7,329 with its 19 diodes); trial t26 mended it with three more
+# rounds of 11, 11 and 8 diodes.
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+while {[check_antennas] && $rounds < 8} {
   repair_antennas -allow_congestion
   detailed_route {*}$route_args
   incr rounds

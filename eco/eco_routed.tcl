@@ -366,7 +366,7 @@ while {[eco_routed_violations] > 0 && $eco_routed_rounds < 3} {
   global_route -end_incremental -allow_congestion
   detailed_route {*}$::route_args
   set antenna_rounds 0
-  while {[check_antennas] && $antenna_rounds < 3} {
+  while {[check_antennas] && $antenna_rounds < 8} {
     repair_antennas -allow_congestion
     detailed_route {*}$::route_args
     incr antenna_rounds

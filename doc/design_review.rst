@@ -46,7 +46,9 @@ DR-3             high     The stock clock tree takes 3.69 ns at the slow      Cl
                                                                                                                                r17); with the leaves in the balance, run
                                                                                                                                r18 (df9cab7, r17's stages to the routed
                                                                                                                                repair) 3.326 ns and 0.566 ns at ss, own
-                                                                                                                               clock report passes
+                                                                                                                               clock report passes; run r21 from an empty
+                                                                                                                               folder on the RTL of 4f4978b 3.281 ns and
+                                                                                                                               0.567 ns at ss, own clock report passes
 DR-4             medium   A raw reset of one domain clears flops that the     Raw resets reach only synchronizers. Every       bench ``resets`` (each reset in each cycle
                           other domain is sampling, so a copy mixes old,      other register resets synchronously              of an AXI transfer and each clock phase),
                           default and metastable bits                                                                          sign-off crossings on the final netlist

@@ -8,10 +8,9 @@ The block is delivered in two steppings, A and B, which share the outline, the p
 tree, so the top can take either one without a change of floorplan. The ports themselves are given in the Interface
 document.
 
-Figures measured on a layout are kept in the tables headed with their run. They are those of release 1.1: the A
-figures are from run r16, whose stages up to the routed repair are run r15's (an empty build folder at c9ee2f8) and
-whose final stage is cb0a703's, and the B figures from run e9, the ECO on r16's A database. Every other number is
-the specification's.
+Figures measured on a layout are kept in the tables headed with their run. They are those of release 1.2, run r21:
+A laid out from an empty build folder on the RTL of 4f4978b, and B, the ECO on that A database, both signed off by
+one ``make signoff`` at ad7e571. Every other number is the specification's.
 
 Clocks
 ======
@@ -33,7 +32,7 @@ peak detector's and the formatter's registers are therefore balanced against the
 registers on port paths must lie within 0.5 ns of that mean, and the latest arrival at any register or SRAM clock
 pin within 3.5 ns of the port, with a skew of at most 0.6 ns.
 
-Clock arrival, run r16
+Clock arrival, run r21
 ----------------------
 
 The latest arrival and the skew come from ``scripts/clock_report.tcl`` with the views' extracted SPEF files, and
@@ -43,15 +42,15 @@ the mean arrival at the port registers from the sign-off run; both modes give th
 Corner   ``clk`` mean  ``clk``     ``clk``     ``ctrl_clk``     ``ctrl_clk``
          arrival       latest      skew        latest           skew
 ======== ============= =========== =========== ================ ================
-ss       2.902         3.254       0.578       3.080            0.295
-tt       1.606         1.792       0.315       1.704            0.158
-ff       1.049         1.171       0.203       1.138            0.104
+ss       2.864         3.281       0.567       3.256            0.409
+tt       1.584         1.825       0.322       1.800            0.220
+ff       1.037         1.191       0.209       1.193            0.141
 ======== ============= =========== =========== ================ ================
 
-Every port register lies within 0.32 ns of the mean at ss (0.5 ns allowed). The final stage balanced the clock on the
-routed database: it stepped 20 trunk cells above the latest pins up the clkbuf sizes, which took the latest arrival
-at ss from 3.573 to 3.248 ns, then turned branch buffers and small leaves above the earliest pins into clock delay
-buffers, which took the skew from 1.111 to 0.574 ns (both at the repair stage's extraction; 43 cells in all).
+Every port register lies within 0.28 ns of the mean at ss (0.5 ns allowed). The final stage balanced the clock on the
+routed database: five late steps on the trunk cells above the latest pins took the latest arrival at ss from 3.427 to
+3.264 ns, then branch buffers and leaves above the earliest pins became clock delay buffers, which took the skew from
+0.953 to 0.547 ns (both at the repair stage's extraction, 48 cells in all).
 
 Ports
 =====
@@ -78,13 +77,13 @@ Signal pins are on met2 along the south edge and on met3 along the west and east
 within the logic band between the two SRAM rows, and the clock and reset pins within 10 um of the middle of the south
 pin gap.
 
-Outline and pins, run r16
+Outline and pins, run r21
 -------------------------
 
 Coordinates are pin centres in um from the lower left corner of the outline, from the abstract LEF. The edge ranges
 are the same from run to run, but the pin placer sets the order and places of the pins inside them from each run's
 global placement, which is not the same from run to run (runs r10 and r11 of the same netlist and flow placed
-differently): r16's point pins lie at y 858.5 to 940.1, those of trial q1 (release 1.0) at y 859.9 to 946.9. So the
+differently): r21's point pins lie at y 870.7 to 961.9, those of run r16 (release 1.1) at y 858.5 to 940.1. So the
 delivered abstract is the delivered run's, and A and B share it.
 
 ====================================================== ====== ===== ==================================
@@ -93,7 +92,7 @@ Item                                                   Edge   Layer Figure
 die                                                                 2,733.78 x 1,827.84 um (5.00 mm2)
 core                                                                2,725.50 x 1,816.96 um (4.95 mm2)
 ``cand_valid``, ``cand_ready``, ``cand_data`` (114)    west   met3  y 853.1 to 1,312.7
-``point_valid``, ``point_ready``, ``point_data`` (34)  east   met3  y 858.5 to 940.1
+``point_valid``, ``point_ready``, ``point_data`` (34)  east   met3  y 870.7 to 961.9
 ``clk``, ``ctrl_clk``, ``rst_n``, ``ctrl_rst_n``       south  met2  x 1,357.2 to 1,376.5
 AXI4-Lite, ``irq``, test and scan ports (125)          south  met2  x 1,244.1 to 1,490.6
 ====================================================== ====== ===== ==================================
@@ -116,13 +115,13 @@ The block's static IR drop is measured from its met5 pins as ideal sources and i
 the typical corner, with 4 mW added for each SRAM. The top's drop to the pins adds to it, and the two shares must fit
 the chip's own budget.
 
-Power and drop, run r16
+Power and drop, run r21
 -----------------------
 
 =================================== =========================================
-Figure                              Run r16
+Figure                              Run r21
 =================================== =========================================
-power on the testbench workload     107.7 mW at tt, of which SRAMs 62.7 mW
+power on the testbench workload     110.1 mW at tt, of which SRAMs 62.7 mW
 static IR drop                      0.0355% per rail at tt
 VDD and VSS straps on met5          68 and 67
 =================================== =========================================
@@ -151,10 +150,10 @@ tester holds both resets inactive. The block has eight scan chains, which never 
 it.
 
 =========== =================================== ============== ====================
-Chain       Ports                               Clock          Length, r5 to e9
+Chain       Ports                               Clock          Length, r21
 =========== =================================== ============== ====================
 0 to 6      ``scan_in[6:0]``, ``scan_out[6:0]`` ``clk``        418 or 419 flops
-7           ``scan_in[7]``, ``scan_out[7]``     ``ctrl_clk``   504 flops
+7           ``scan_in[7]``, ``scan_out[7]``     ``ctrl_clk``   506 flops
 =========== =================================== ============== ====================
 
 The chain lengths come from the scan flush of ``scripts/scan_shift.sh`` on the final netlist.
@@ -194,27 +193,27 @@ The Liberty models carry no clock uncertainty and no transition limit. Written f
 constraints give the same model apart from its name, so B's Liberty differs from A's only through B's cells. The hold
 uncertainty at the ports is the one that the top's constraints set.
 
-B, run e9
----------
+B, run r21c
+-----------
 
-B is the ECO on run r16's A database, made in one piece by ``LEVELS=b make signoff`` (run e9), so its tree is r16's.
-The clock arrival comes from ``scripts/clock_report.tcl`` with B's own extracted SPEF files (both modes give the same
-figures), the means from its sign-off run. Values are in ns.
+B is the ECO on run r21's A database, made in the same ``make signoff`` as A's sign-off (run r21c), so its tree is
+A's. The clock arrival comes from ``scripts/clock_report.tcl`` with B's own extracted SPEF files (both modes give the
+same figures), the means from its sign-off run. Values are in ns.
 
 ======== ============= =========== =========== ================ ================
 Corner   ``clk`` mean  ``clk``     ``clk``     ``ctrl_clk``     ``ctrl_clk``
          arrival       latest      skew        latest           skew
 ======== ============= =========== =========== ================ ================
-ss       2.894         3.252       0.584       3.088            0.304
-tt       1.602         1.795       0.327       1.709            0.160
-ff       1.047         1.174       0.211       1.142            0.106
+ss       2.864         3.275       0.565       3.263            0.405
+tt       1.585         1.826       0.328       1.807            0.219
+ff       1.037         1.191       0.212       1.196            0.140
 ======== ============= =========== =========== ================ ================
 
-B's power on the workload is 107.9 mW and its IR drop 0.0355% per rail. The ECO added 78 buffers and 175 antenna
-diodes, resized 658 cells and moved 265, 1.78% of A's 51,208 standard cells, none by more than 9.080 um; pins, pin
-order, outline, clock tree, logic and the grid are unchanged, and B's abstract LEF is r16's A abstract line for line
-apart from the block's name (compared on the two views in r16's clone). Every data net meets 1.0 ns at every corner
-(worst 0.342 ns at ss).
+B's power on the workload is 110.2 mW and its IR drop 0.0355% per rail. The ECO added 327 cells (repair buffers and
+antenna diodes), resized 678 and moved 289, 1.96% of A's 51,317 standard cells, none by more than 9.660 um. Pins,
+outline, clock tree, logic and the grid are unchanged (sign-off's frozen check and the ECO's own checks), and B's
+abstract LEF equals A's byte for byte (compared on r21's two views). Every data
+net meets 1.0 ns at every corner (worst 0.351 ns at ss).
 
 Views
 =====

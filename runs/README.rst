@@ -66,6 +66,10 @@ e9     `e9_eco.rst`_                    B sign-off     +0.576   0.00     +0.049 
 r17    `r17_signoff.rst`_               sign-off       +0.587   0.00     +0.066  0          0     338,576
 t25    `r17_signoff.rst`_               clock balance  --       --       +0.070  --         --    --
 r18    `r17_signoff.rst`_               sign-off       +0.588   0.00     +0.056  0          0     338,959
+r21    `r21_signoff.rst`_               sign-off       +0.306   0.00     +0.059  0          0     339,598
+r21b   `r21_signoff.rst`_               B ECO          --       --       +0.03   --         --    --
+t26    `r21_signoff.rst`_               antenna rounds --       --       --      --         --    --
+r21c   `r21_signoff.rst`_               B sign-off     +0.540   0.00     +0.029  --         0     343,523
 ====== ================================ ============== ======== ======== ======= ========== ===== ============
 
 .. _s1_synthesis.rst: s1_synthesis.rst
@@ -94,6 +98,7 @@ r18    `r17_signoff.rst`_               sign-off       +0.588   0.00     +0.056 
 .. _r15_signoff.rst: r15_signoff.rst
 .. _e9_eco.rst: e9_eco.rst
 .. _r17_signoff.rst: r17_signoff.rst
+.. _r21_signoff.rst: r21_signoff.rst
 .. _p1_p2_placement.rst: p1_p2_placement.rst
 .. _c1_stock_clock_tree.rst: c1_stock_clock_tree.rst
 .. _s2_scan.rst: s2_scan.rst
@@ -112,7 +117,7 @@ r18    `r17_signoff.rst`_               sign-off       +0.588   0.00     +0.056 
 .. _r5_clean_signoff.rst: r5_clean_signoff.rst
 
 Functional checks are recorded in `f1_function.rst`_ and, for the SRAM access schedule and the reset phases, in
-`f2_mutants.rst`_. ``runs/signoff.csv`` holds the figures of run r16 (A) and run e9 (B), release 1.1, as
+`f2_mutants.rst`_. ``runs/signoff.csv`` holds the figures of run r21c (A and B), release 1.2, as
 ``signoff run --record`` wrote them, and the sign-off command compares later runs against it.
 
 .. _f1_function.rst: f1_function.rst
